@@ -1,0 +1,667 @@
+Kumasi-TSQ interface
+====================
+
+Kumasi-TSQ turns packet descriptors into TCAM search requests on a serial
+lookaside link, matches the responses, which can return out of order, makes a
+second search for dependent profiles and returns one result per packet in the
+order in which the descriptors were accepted. This document gives what you see
+at the ports and through the configuration registers. It is written so that a
+testbench can be built from it alone.
+
+Constants that the RTL and the testbench share are in the package
+``tsq_pkg`` (``rtl/tsq_pkg.sv``). ``NUM_SELECTORS`` is one of them.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Description
+   * - ``clk_core``
+     - in
+     - 1
+     - (clock)
+     - south
+     - Core clock, 800 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - Block reset, active low
+   * - ``rst_link_n``
+     - in
+     - 1
+     - async
+     - south
+     - Link reset, active low
+   * - ``div_sync``
+     - in
+     - 1
+     - ``clk_core``
+     - south
+     - Divider alignment pulse
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - south
+     - 1 selects the test clocking
+   * - ``scan_en``
+     - in
+     - 1
+     - ``clk_core``
+     - south
+     - Scan shift enable
+   * - ``scan_in[7:0]``
+     - in
+     - 8
+     - ``clk_core``
+     - south
+     - Scan chain inputs
+   * - ``scan_out[7:0]``
+     - out
+     - 8
+     - ``clk_core``
+     - south
+     - Scan chain outputs
+   * - ``pkt_desc_valid``
+     - in
+     - 1
+     - packet
+     - west
+     - Descriptor valid
+   * - ``pkt_desc_ready``
+     - out
+     - 1
+     - packet
+     - west
+     - Descriptor ready (registered)
+   * - ``pkt_desc_fields[511:0]``
+     - in
+     - 512
+     - packet
+     - west
+     - Header field vector, 32 fields of 16 bits
+   * - ``pkt_desc_id[23:0]``
+     - in
+     - 24
+     - packet
+     - west
+     - Packet ID, returned in the result
+   * - ``pkt_desc_profile[5:0]``
+     - in
+     - 6
+     - packet
+     - west
+     - Search profile
+   * - ``pkt_res_valid``
+     - out
+     - 1
+     - packet
+     - west
+     - Result valid
+   * - ``pkt_res_ready``
+     - in
+     - 1
+     - packet
+     - west
+     - Result ready
+   * - ``pkt_res_data[223:0]``
+     - out
+     - 224
+     - packet
+     - west
+     - Result word
+   * - ``clk_link_out``
+     - out
+     - 1
+     - (clock)
+     - east
+     - Forwarded link clock, 400 MHz
+   * - ``lnk_tx_valid``
+     - out
+     - 1
+     - ``clk_link_out``
+     - east
+     - Request word valid
+   * - ``lnk_tx_word[383:0]``
+     - out
+     - 384
+     - ``clk_link_out``
+     - east
+     - Request word
+   * - ``lnk_rx_valid``
+     - in
+     - 1
+     - ``clk_link_out``
+     - east
+     - Response word valid
+   * - ``lnk_rx_word[127:0]``
+     - in
+     - 128
+     - ``clk_link_out``
+     - east
+     - Response word
+   * - ``clk_ring``
+     - in
+     - 1
+     - (clock)
+     - north
+     - Register ring clock, 100 MHz, asynchronous to ``clk_core``
+   * - ``rst_ring_n``
+     - in
+     - 1
+     - async
+     - north
+     - Ring reset, active low
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ``clk_ring``
+     - north
+     - Ring word valid from the upstream node
+   * - ``ring_in_data[15:0]``
+     - in
+     - 16
+     - ``clk_ring``
+     - north
+     - Ring word from the upstream node
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ``clk_ring``
+     - north
+     - Ring word valid to the downstream node
+   * - ``ring_out_data[15:0]``
+     - out
+     - 16
+     - ``clk_ring``
+     - north
+     - Ring word to the downstream node
+
+All ports are sampled and driven on rising edges. In functional mode
+``test_mode`` and ``scan_en`` must be 0. The scan outputs are 0 in functional
+mode.
+
+Clocks and phase
+----------------
+
+The block divides ``clk_core`` by 2 for the link clock and by 4 for the packet
+clock. The core cycles of one packet cycle are numbered phase 0 to 3. Phase 0
+is the core cycle that starts at a rising edge of the packet clock. The link
+clock rises at the start of phases 0 and 2. ``clk_link_out`` is the link clock
+as driven out on the east edge.
+
+The packet neighbour runs its own divide-by-4 of ``clk_core`` and keeps it
+aligned with the same ``div_sync`` pulse and the same rule, so no packet clock
+is forwarded. The packet ports are timed against that clock. A testbench
+builds the packet clock in the same way.
+
+``div_sync`` is registered on ``clk_core``. Call the registered pulse
+``S``. The phase rule is as follows:
+
+* While ``rst_n`` is asserted, a cycle with ``S`` high makes the next core cycle
+  phase 0. Every user of the block pulses ``div_sync`` for one core cycle while
+  ``rst_n`` is low, and holds ``rst_n`` low for at least 8 core cycles after that
+  pulse. Before the first such pulse the divided clocks are undefined.
+* Outside reset, ``S`` in a cycle of phase 3 (in phase) changes nothing.
+* Outside reset, ``S`` in a cycle of phase *p* = 0, 1 or 2 (out of phase)
+  repeats phase *p* for *p* + 1 further core cycles, after which the count
+  goes on. These repeated cycles are held cycles. The packet clock and the
+  link clock keep their level through a held cycle, so a slow cycle is
+  stretched and never shortened, and the next rising edge of the packet clock
+  comes exactly five core cycles after ``S``. A sticky bit (``STATUS[0]``)
+  records the pulse.
+
+In a held cycle nothing in the block moves: no port transfer, memory access,
+timer tick or state change happens. A held cycle is invisible at the ports
+except as the stretched clocks.
+
+Packet interface (west)
+-----------------------
+
+Both links use valid and ready on the packet clock. A transfer takes place at
+a rising edge of the packet clock at which valid and ready are both high.
+Valid, once raised, must stay high with its data unchanged until the transfer;
+the block keeps to this rule on ``pkt_res_*`` and expects it on
+``pkt_desc_*``.
+
+``pkt_desc_ready`` is a register. It is low while any of the following holds:
+``rst_n`` or the drain after it, ``CONTROL[0]`` is 0, no tag is free, no
+reorder-buffer entry is free, or the two-entry input buffer is full. With the
+source always valid and the sink always ready, the block accepts one
+descriptor in every packet cycle, and ``pkt_desc_ready`` stays high, within the
+round-trip bound given under `Full-rate bound`_.
+
+Each accepted descriptor produces exactly one result. Results leave in the order
+in which their descriptors were accepted.
+
+Result word (``pkt_res_data``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [223:200]
+     - Packet ID, as given with the descriptor
+   * - [199:192]
+     - Status
+   * - [191:96]
+     - First-search hits 0 to 3, 24 bits each, hit 0 in [191:168]
+   * - [95:0]
+     - Second-search hits 0 to 3, 24 bits each, hit 0 in [95:72]
+
+Each hit is a valid bit (bit 23 of the 24) and a 23-bit index. Hit *i* is
+valid when bit *i* of the response's hit mask is set; an invalid hit has all 24
+bits zero. With no second search the second-search hits are all zero.
+
+.. list-table:: Result status
+   :header-rows: 1
+
+   * - Bit
+     - Meaning
+   * - 0
+     - The first search was abandoned after four sends. Both hit groups are zero.
+   * - 1
+     - The second search was abandoned after four sends. Its hit group is zero.
+   * - 2
+     - A second search was made
+   * - 7:3
+     - Zero
+
+Key building
+------------
+
+Profile tables
+~~~~~~~~~~~~~~
+
+Each of the 64 profiles has a key recipe (table 0) and a retained recipe
+(table 1), each a 256-bit row. Bits not listed are reserved and must be written
+as zero.
+
+.. list-table:: Key recipe (table 0)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [99:0]
+     - Selector *i* (0 to 19) in bits [5i+4:5i], a field number 0 to 31
+   * - [104:100]
+     - First key length in 16-bit units, 0 to 20
+   * - [108:105]
+     - First search table
+
+.. list-table:: Retained recipe (table 1)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [79:0]
+     - Retained selector *j* (0 to 15) in bits [5j+4:5j], a field number
+   * - [80]
+     - Dependent: make a second search
+   * - [84:81]
+     - Second search table
+   * - [89:85]
+     - Second key length in 16-bit units, 0 to 20
+
+Field *f* of a descriptor is ``pkt_desc_fields[16f+15:16f]``.
+
+First key
+~~~~~~~~~
+
+Let *n* be the lesser of the first key length and ``NUM_SELECTORS``. The key
+is 320 bits. Key unit *i* (bits [319-16i:304-16i]) holds the field that
+selector *i* names for *i* < *n*, and is zero otherwise.
+
+Second key
+~~~~~~~~~~
+
+The second key is made only for a dependent profile, and only when the first
+search returned at least one hit. The index used is that of the lowest-numbered
+valid hit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key bits
+     - Content
+   * - [319:288]
+     - The index, zero-extended to 32 bits
+   * - [287:32]
+     - Retained field *j* in bits [287-16j:272-16j], *j* = 0 to 15
+   * - [31:0]
+     - Zero
+
+The second key length field of the request is the recipe's second key
+length. The key itself is not cut to that length.
+
+A descriptor uses the profile rows as they stood when it was accepted. A
+profile write affects descriptors accepted after its completion reply; for a
+descriptor accepted while the write is in progress either row may be used.
+
+Link interface (east)
+---------------------
+
+The block sends at most one request word and receives at most one response
+word per link cycle. ``lnk_tx_*`` change after each rising edge of
+``clk_link_out`` and are sampled by the PHY at the next one. ``lnk_rx_*`` are
+sampled by the block at rising edges of ``clk_link_out``. An idle link word has
+valid low and the word zero.
+
+Request word
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [383:380]
+     - Type: 1 first search, 2 second search
+   * - [379:372]
+     - Tag
+   * - [371:368]
+     - Generation
+   * - [367:362]
+     - Profile
+   * - [361:358]
+     - Search table
+   * - [357:353]
+     - Key length in 16-bit units
+   * - [352]
+     - Zero
+   * - [351:32]
+     - Key
+   * - [31:0]
+     - CRC-32
+
+CRC-32 uses the polynomial 0x04C11DB7, starts at 0xFFFFFFFF, takes bits 383
+down to 32 most significant first, with no reflection and no final inversion.
+
+Response word
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [127:124]
+     - Type: 1 search result, 2 request CRC error
+   * - [123:116]
+     - Tag
+   * - [115:112]
+     - Generation
+   * - [111:108]
+     - Hit mask, bit *i* for hit *i*
+   * - [107:16]
+     - Hit indices 0 to 3, 23 bits each, index 0 in [107:85]
+   * - [15:0]
+     - CRC-16
+
+CRC-16 uses the polynomial 0x1021, starts at 0xFFFF, takes bits 127 down to 16
+most significant first, with no reflection and no final inversion.
+
+Tags, generations and sends
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A descriptor takes one of the 256 tags when it is accepted and holds it until
+its result is written to the reorder buffer. Each tag has a 4-bit generation.
+The generation advances by one each time a send of the tag is queued: the
+first request, the second request and every resend. A request carries the
+generation that was current when it was queued. The generation is not reset
+when the tag is freed, nor by ``rst_n``.
+
+A response is accepted only when its CRC-16 is good, its type is 1 or 2, its
+tag is busy, its generation equals the tag's current generation, and that
+send is waiting for its answer (not already answered, timed out or queued for
+resend). Otherwise it is dropped and counted:
+
+* bad CRC-16: ``BAD_CRC`` counter, no other effect; the request is recovered
+  by timeout;
+* good CRC-16, any other failed condition, or another type: ``STALE`` counter.
+
+An accepted type 2 response (request CRC error) queues a resend of the same
+search at once. An accepted type 1 response completes the search. After the
+first search of a dependent profile with at least one hit, the second request
+is queued. Otherwise, and after the second search, the packet completes.
+
+Queued sends leave in this order of priority: second requests, then resends,
+then first requests in order of acceptance.
+
+Timeout and resend
+~~~~~~~~~~~~~~~~~~
+
+Time is counted in ticks of 16 core cycles (20 ns). A send times out when its
+answer has not been accepted within ``TIMEOUT`` ticks of being sent; the
+timeout is noticed within one tick after that. A timed-out send is resent, with
+a new generation, unless it was the fourth send of that search, in which case
+the search is abandoned and the packet completes with status bit 0 or 1 set.
+Any later answer to the timed-out send is stale. A response and its own timeout
+can meet: whichever the block takes first decides, and the other has no effect
+(the response is then stale, or the timeout finds nothing waiting).
+
+A tag that has had a timed-out send is held off the free list after its packet
+completes, until ``DRAIN_LIMIT`` ticks have passed since its last send. The PHY
+must deliver every answer within ``DRAIN_LIMIT`` ticks of its request leaving the
+port, or never. ``TIMEOUT`` must be between 1 and ``DRAIN_LIMIT``.
+
+While the link is in reset (``rst_link_n`` low), nothing is sent, responses are
+ignored, and every send's age and attempt count is held. After the release,
+timeout and resend recover every request that was in flight, with no extra
+attempt counted for the time in reset.
+
+Full-rate bound
+~~~~~~~~~~~~~~~
+
+With every profile dependent, each packet holds its tag for two round trips
+plus the turnaround and local latency. Full rate holds with every profile
+dependent for a round trip of up to 600 ns with a spread of up to 40 ns, and
+for any mix when round trips lie within 100 to 600 ns and at most half the
+profiles are dependent. Outside the bound the block stays correct and lowers
+``pkt_desc_ready``. The derivation is in the specification.
+
+Dependent turnaround is counted from the ``clk_link_out`` edge at which the
+block samples an accepted first response of a dependent profile to the edge
+after which its second request stands on ``lnk_tx_word`` (the edge that
+launches it). It is at most 14 core cycles (7 link cycles) when no other send
+is queued.
+
+Register ring (north)
+---------------------
+
+Nodes form a daisy chain on 16-bit words. A frame is six words on six
+consecutive cycles with ``ring_in_valid`` high. Frames may follow each other
+with no gap.
+
+.. list-table:: Frame
+   :header-rows: 1
+
+   * - Word
+     - Content
+   * - 0
+     - [15:12] opcode, [11:8] hop count, [7:0] sequence number
+   * - 1
+     - Command: register address. Reply: [3:0] reply status, [15:4] zero
+   * - 2 to 5
+     - Data bits [63:48], [47:32], [31:16], [15:0]
+
+Each node handles a frame by its hop count and opcode. A reply (opcode 8) and
+a hop count of 15 are passed on unchanged. A hop count of 1 to 14 is passed on
+decreased by one. A hop count of 0 means that the frame is for this node, which
+replaces it in place with a reply frame: opcode 8, hop count 15, the same
+sequence number. A forwarded or replaced word leaves on ``ring_out_*`` one ring
+cycle after it arrives. When no frame passes, ``ring_out_valid`` is low and
+``ring_out_data`` is zero.
+
+.. list-table:: Commands
+   :header-rows: 1
+
+   * - Opcode
+     - Command
+   * - 1
+     - Write register: data word to the address
+   * - 2
+     - Read register
+   * - 3
+     - Poll: ask for the result of the held command
+
+The node holds one command at a time. A write or read that arrives while no
+command is held is taken and held, and its reply has status 1 (accepted). The
+node then carries it out in the core. The controller polls until the reply has
+status 0 (done), with read data in words 2 to 5; until then a poll returns
+status 3 (pending). A poll with no held or finished command returns status 4.
+A command that arrives while another is held is dropped, leaves the held
+command intact and returns status 2 (busy). A command to an address that is not
+in the map, or a write to a read-only register, is done with no effect and
+returns status 4 in its completion. The controller sends a node its next command
+only after the completion of the last.
+
+``rst_ring_n`` low stops the node: it forwards nothing, drops a half-received
+frame and forgets the held command. A command that had already reached the
+core may still be carried out, but its completion is not reported. The core
+keeps its configuration.
+
+A command that reaches the core while ``rst_n`` or its drain is active is
+carried out after the drain, and polls return status 3 until then.
+
+Registers
+---------
+
+Registers are 64 bits. Unused bits read as zero and ignore writes. Tick
+values are in units of 20 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Default
+     - Content
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x74530001
+     - Block identification
+   * - 0x0001
+     - ``CONTROL``
+     - RW
+     - 0x1
+     - [0] accept descriptors
+   * - 0x0002
+     - ``TIMEOUT``
+     - RW
+     - 52
+     - [7:0] response timeout in ticks (1,040 ns)
+   * - 0x0003
+     - ``DRAIN_LIMIT``
+     - RW
+     - 128
+     - [7:0] longest response lifetime in ticks (2,560 ns)
+   * - 0x0004
+     - ``STATUS``
+     - RW1C
+     - 0
+     - [0] out-of-phase ``div_sync`` seen (sticky, write 1 to clear); [1]
+       drain after ``rst_n`` active (RO); [2] link in reset (RO)
+   * - 0x0005
+     - ``STALE``
+     - RC
+     - 0
+     - [31:0] stale responses dropped
+   * - 0x0006
+     - ``BAD_CRC``
+     - RC
+     - 0
+     - [31:0] responses dropped for bad CRC-16
+   * - 0x0007
+     - ``RESENDS``
+     - RC
+     - 0
+     - [31:0] resends queued
+   * - 0x0008
+     - ``ABANDONED``
+     - RC
+     - 0
+     - [31:0] searches abandoned
+   * - 0x1000 to 0x11FF
+     - ``PROFILE``
+     - RW
+     - kept
+     - Profile rows: address bit 8 is the table, bits [7:2] the profile,
+       bits [1:0] the 64-bit word of the row (word 0 is row bits [63:0])
+   * - 0x2000 to 0x20FF
+     - ``COUNTER``
+     - RC
+     - 0
+     - Per-profile counters: bits [7:2] the profile, bits [1:0] the counter
+
+RC registers and counters are cleared by any write; the write's data is
+ignored. The 32-bit error counters stop at their maximum.
+
+A profile row is written in four register writes, words 0 to 3, to the same
+table and profile. Words 0 to 2 are held in the block; the write of word 3 writes
+the whole row. A read of a profile word returns that word of the row in the
+table.
+
+.. list-table:: Per-profile counters, 64 bits each
+   :header-rows: 1
+
+   * - Counter
+     - Counts results of this profile that leave the reorder buffer
+   * - 0
+     - with status 0 in bits 1:0 (good)
+   * - 1
+     - with status bit 0 or 1 set (abandoned search)
+   * - 2
+     - whose first search returned no hit
+   * - 3
+     - that made a second search
+
+A counter read returns a value that counts every result that left the reorder
+buffer before the command reached the core and none that left after its
+completion. A clear in the same packet cycle as an increment of the same counter
+leaves either 0 or 1; the order is free.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect of this reset alone
+   * - ``rst_n``
+     - Core, packet and link logic restart. Tags, reorder buffer, queues and the
+       error counters are cleared, and the registers return to their defaults.
+       The profile tables keep their contents. After the release the block
+       drains for 256 ticks (5,120 ns): ``pkt_desc_ready`` stays low, every
+       response is dropped without being counted, and the per-profile counters
+       are cleared. The drain is longer than any ``DRAIN_LIMIT``, so no answer
+       to a request sent before the reset can reach a new packet. The ring node
+       is not reset.
+   * - ``rst_link_n``
+     - Link ports send idle words and ignore responses. The core holds its
+       sends, ages and attempt counts (see `Timeout and resend`_). Packets in
+       flight complete after the release.
+   * - ``rst_ring_n``
+     - Ring node stops, as above. The core keeps its configuration.
+
+While ``rst_n`` is low, ``pkt_desc_ready``, ``pkt_res_valid`` and
+``lnk_tx_valid`` are low. While ``rst_link_n`` is low, ``lnk_tx_valid`` is low.
+While ``rst_ring_n`` is low, ``ring_out_valid`` is low. No port takes a transfer
+while the logic behind it is in reset. ``rst_n`` is synchronized once on the
+core clock, and the packet and link logic leave reset in the same packet cycle.
+A descriptor offered in the first packet cycle after the drain is accepted.
+A response in the first link cycle after ``rst_link_n`` rises is taken, and a
+ring frame in the first ring cycle after ``rst_ring_n`` rises is handled.
