@@ -419,7 +419,9 @@ its result is written to the reorder buffer. Each tag has a 4-bit generation.
 The generation advances by one each time a send of the tag is queued: the
 first request, the second request and every resend. A request carries the
 generation that was current when it was queued. The generation is not reset
-when the tag is freed, nor by ``rst_n``.
+when the tag is freed. ``rst_n`` sets every generation to 0, which is safe
+because no answer to a request sent before the reset is taken after it (see
+`Resets`_).
 
 A response is accepted only when its CRC-16 is good, its type is 1 or 2, its
 tag is busy, its generation equals the tag's current generation, and that
@@ -576,22 +578,22 @@ values are in units of 20 ns.
        drain after ``rst_n`` active (RO); [2] link in reset (RO)
    * - 0x0005
      - ``STALE``
-     - RC
+     - WC
      - 0
      - [31:0] stale responses dropped
    * - 0x0006
      - ``BAD_CRC``
-     - RC
+     - WC
      - 0
      - [31:0] responses dropped for bad CRC-16
    * - 0x0007
      - ``RESENDS``
-     - RC
+     - WC
      - 0
      - [31:0] resends queued
    * - 0x0008
      - ``ABANDONED``
-     - RC
+     - WC
      - 0
      - [31:0] searches abandoned
    * - 0x1000 to 0x11FF
@@ -602,12 +604,12 @@ values are in units of 20 ns.
        bits [1:0] the 64-bit word of the row (word 0 is row bits [63:0])
    * - 0x2000 to 0x20FF
      - ``COUNTER``
-     - RC
+     - WC
      - 0
      - Per-profile counters: bits [7:2] the profile, bits [1:0] the counter
 
-RC registers and counters are cleared by any write; the write's data is
-ignored. The 32-bit error counters stop at their maximum.
+WC registers and counters are cleared by any write, whatever its data. A
+read does not clear them. The 32-bit error counters stop at their maximum.
 
 A profile row is written in four register writes, words 0 to 3, to the same
 table and profile. Words 0 to 2 are held in the block; the write of word 3 writes
@@ -657,11 +659,17 @@ Resets
    * - ``rst_ring_n``
      - Ring node stops, as above. The core keeps its configuration.
 
+Each reset input is synchronized in the block. A reset ends at the second
+rising edge of its domain's clock at which the input is sampled high: ``clk_core``
+for ``rst_n``, ``clk_link_out`` for ``rst_link_n`` and ``clk_ring`` for
+``rst_ring_n``.
+
 While ``rst_n`` is low, ``pkt_desc_ready``, ``pkt_res_valid`` and
 ``lnk_tx_valid`` are low. While ``rst_link_n`` is low, ``lnk_tx_valid`` is low.
 While ``rst_ring_n`` is low, ``ring_out_valid`` is low. No port takes a transfer
 while the logic behind it is in reset. ``rst_n`` is synchronized once on the
 core clock, and the packet and link logic leave reset in the same packet cycle.
 A descriptor offered in the first packet cycle after the drain is accepted.
-A response in the first link cycle after ``rst_link_n`` rises is taken, and a
-ring frame in the first ring cycle after ``rst_ring_n`` rises is handled.
+A response sampled at the first ``clk_link_out`` edge after ``rst_link_n``
+ends is taken, and a ring frame whose first word is sampled at the first
+``clk_ring`` edge after ``rst_ring_n`` ends is handled.

@@ -1,0 +1,243 @@
+Kumasi-TSQ design review
+========================
+
+Before design work the specification was reviewed by reviewers who had only
+the customer's requirements and the specification. They worked concrete cases
+through it and reported only faults that they could show, each with its
+failing case. Every fix below is in the specification or the interface
+document, and no target was relaxed. Rows S1 to S5 are five further cases
+raised in the same way against the revised documents.
+
+A serious finding loses or corrupts data, stops the block or misses a target,
+and each names a testbench run (``+test=NAME``), a model or a layout report
+that fails without its fix. Runs marked "to be run" have not yet been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - After idle the packet input clock gate is off. The first descriptor
+       arrives with ready high, so the neighbour counts the transfer, but the
+       block never captures it.
+     - serious
+     - The input gate is enabled by ``pkt_desc_valid`` and the registered
+       ready straight from the port, and that path is timed against the gated
+       clock.
+     - ``bursts`` (idle gaps before bursts, first descriptor of each burst
+       checked)
+     - to be run
+   * - R2
+     - Every profile dependent, with round trips of 600 ns and 300 ns. First
+       responses bunch, second requests hold both link slots for 60 packet
+       cycles, the builder stalls and about 57 link slots are lost, leaving
+       76% of full rate.
+     - serious
+     - New requests are written into the request log at once and their tags
+       queued, and the arbiter reads the log for the queue head. The
+       specification derives the spread under which full rate holds.
+     - ``mixed`` (round trips 100 ns to 600 ns) and ``workload``, both on
+       ``packets_per_kcycle``, and ``exhaustion`` beyond the bound
+     - to be run
+   * - R3
+     - A packet with no second search reuses a ROB entry whose second half
+       still holds an earlier packet's valid second-search hits, and the
+       result shows them.
+     - moderate
+     - A completion with no second search writes both halves, the second
+       with its valid bits clear.
+     - ``bursts`` (a dependent and then a plain packet on every ROB entry)
+     - to be run
+   * - R4
+     - Two first responses of dependent packets and one allocation in one
+       packet cycle need five tag-context accesses in four slots.
+     - moderate
+     - The stage bit is kept in the per-tag flops, and the tag context is
+       written only at allocation (2 reads, 1 write).
+     - ``matcher_pipeline`` model, ``workload``
+     - to be run
+   * - R5
+     - An out-of-phase ``div_sync`` repeats a phase for extra core cycles.
+       Phase-keyed events repeat: a descriptor takes two tags, results are
+       lost and a response frees its tag twice.
+     - serious
+     - ``phase_valid`` is low in held cycles and qualifies every phase event
+       and every macro ``ce_in`` (extended by S5). ``STATUS[0]`` records the
+       pulse.
+     - ``phase`` (pulses at each out-of-phase position under full traffic)
+     - to be run
+   * - R6
+     - ``rst_n`` in mid-traffic clears the tags. An answer to a request sent
+       before the reset arrives 300 ns after the release with a matching
+       generation and is taken as a new packet's result.
+     - serious
+     - After ``rst_n`` the block drains with ready low and every response
+       dropped (length fixed by S1).
+     - ``resets`` (``rst_n`` in mid-traffic with late answers to earlier
+       requests, then a descriptor in the first cycle after the drain)
+     - to be run
+   * - R7
+     - Four sends use every value of a 2-bit generation. A tag freed after
+       four timeouts is reused, or its second search sent, with the first
+       send's generation, and a late first answer is accepted.
+     - serious
+     - The generation has 4 bits and is never reset. A tag with a timed-out
+       send stays off the free list until ``DRAIN_LIMIT``.
+     - ``link_protocol`` model (one dependent tag, four sends per search,
+       then reallocation, with variants ``link_gen2`` and
+       ``link_no_quarantine`` that must fail), ``replay`` (held and late
+       answers)
+     - to be run
+   * - R8
+     - ``rst_ring_n`` clears the ring side of a toggle handshake. The core
+       sees a toggle and carries out an all-zero command.
+     - moderate
+     - Four-phase request and acknowledge with 0 as idle. The core acts only
+       on a rising request. A command in progress at ``rst_n`` runs after the
+       drain.
+     - ``ring`` (``rst_ring_n`` in mid-command), ``resets`` (``rst_n`` in
+       mid-command)
+     - to be run
+   * - R9
+     - ``rst_n`` kept the registers, so after power-up ``TIMEOUT`` is random.
+       A gate-level run from a random start resends every packet, and the
+       counters have no defined value.
+     - moderate
+     - The registers return to their defaults on ``rst_n``. The counters are
+       cleared by a sweep during the drain.
+     - ``signoff gatesim`` (random starts and all ones), ``resets`` (counters
+       read after reset)
+     - to be run
+   * - R10
+     - The dividers have no reset and only hold on an out-of-phase pulse. In
+       a four-state run they stay unknown, the divided clocks have no edges
+       and the port controls stay unknown.
+     - moderate
+     - While ``rst_n`` is asserted ``div_sync`` loads the dividers and the
+       phase counter. Every testbench run pulses it during reset.
+     - ``four-state reset simulation``
+     - to be run
+   * - R11
+     - In scan mode the muxes feed the raw core clock into the divided
+       trees, which then clock 120 ps to 130 ps early at SS and fail hold from
+       divided to core registers at FF.
+     - moderate
+     - The test inputs of the divided muxes take the core clock after the
+       matched delay.
+     - ``clock tree report`` (scan mode), ``signoff slack, scan mode, FF
+       corner``
+     - to be run
+   * - R12
+     - The last response before idle fails its CRC. With the per-tag state
+       gated by the request path the timeout never fires and the ROB head
+       blocks. Ungated, about 4,350 flops clock in idle and the 15% target
+       fails. The E1 capture cannot use a registered enable.
+     - serious
+     - The per-tag state has its own gate, enabled while any tag is busy or
+       held. The free list is gated on allocation or free. The core receive
+       register is ungated.
+     - ``bursts`` (bad CRC-16 or a lost answer on the last response before
+       idle, recovered by the timeout), ``idle-power measurement``
+     - to be run
+   * - R13
+     - The divided trees carry the divider flop and a buffer (99 ps with
+       SLVT, 161 ps with RVT at SS), so the skew to the core tree at every
+       crossing starts above 80 ps.
+     - serious
+     - The generated clocks are taken at the mux after the divider flop, the
+       core clock passes a matched delay, clock cells are SLVT, and the
+       latency is budgeted per segment.
+     - ``clock tree report`` (skew at crossings, SS and FF),
+       ``signoff slack, func mode, FF corner``
+     - to be run
+   * - R14
+     - The farthest packet port register is about 330 um of clock path from
+       the south pin. With LVT clock cells the divided tree reaches about
+       465 ps against the 420 ps limit.
+     - moderate
+     - SLVT clock cells, and west and east pins kept about mid-height.
+     - ``clock tree report`` (insertion delay)
+     - to be run
+   * - R15
+     - With a synthesized area 13% under the estimate, 52% utilization at
+       1:1.5 gives a core lower than the 264 um that a column of three
+       256x128 macros needs.
+     - moderate
+     - Utilization stays at 52%, counted with the macro halos, and a column
+       taller than the core is restacked.
+     - ``floorplan check`` (CI: macro fit, utilization, pin sides)
+     - to be run
+   * - R16
+     - Separate synchronizers release ``rst_n`` in the core, link and packet
+       domains up to two packet cycles apart.
+     - moderate
+     - ``rst_n`` is synchronized once on ``clk_core`` and the divided domains
+       are released from it at a fixed phase.
+     - ``resets`` (a descriptor offered through the drain is taken in the
+       first packet cycle), and an assertion that the three domains leave
+       reset in one packet cycle
+     - to be run, assertion to be written
+   * - S1
+     - ``TIMEOUT`` is raised to 3,000 ns and ``rst_n`` pulsed 100 ns after a
+       send. A drain of one reset-default timeout ends about 1,150 ns after
+       the send, a new packet takes the same tag, and the old answer at
+       2,000 ns is returned as its result.
+     - serious
+     - The drain after ``rst_n`` is a fixed 256 ticks (5,120 ns), longer than
+       the largest ``DRAIN_LIMIT``, and does not depend on ``TIMEOUT``.
+     - ``resets`` (``TIMEOUT`` raised to 200 ticks, ``rst_n`` in mid-traffic,
+       late answers up to 2,800 ns after the reset), ``link_protocol`` model
+       (variant ``link_short_drain`` must fail)
+     - to be run
+   * - S2
+     - A first search times out and its resend is already read from the log
+       under the old generation when the late answer arrives. The answer
+       starts the second search, the resend follows with a newer generation,
+       and its answer is taken as the second-search result.
+     - serious
+     - The generation advances when a send is queued, in one step with the
+       response check, so any later answer to the old send is stale.
+     - ``link_protocol`` model, ``replay`` (answer within a few cycles of
+       its timeout)
+     - to be run
+   * - S3
+     - ``rst_link_n`` is held for 5 us while the PHY retrains. Requests in
+       flight time out and are resent into an idle framer until all four
+       sends are used, and the packets complete with an error although the
+       link returns.
+     - moderate
+     - The link reset state reaches the core. While it is active nothing is
+       sent and every age and attempt count is held. Timeout and resend
+       recover after the release.
+     - ``resets`` (``rst_link_n`` held 5 us under traffic, no search
+       abandoned)
+     - to be run
+   * - S4
+     - After ``rst_n`` software restores the registers. One write waits for
+       the core during the drain and a second arrives 100 ns later. The node
+       has no queue, so the second is lost or overwrites the first, and the
+       block runs with a wrong value and no error.
+     - serious
+     - Every command is answered in place (accepted or busy) and its
+       completion read by a poll. A command that arrives while one is held
+       gets busy and leaves the held one intact.
+     - ``resets`` and the bring-up of every run (a command held through the
+       drain, then busy replies), ``ring``
+     - to be run
+   * - S5
+     - ``phase_valid`` stopped only phase-decoded enables and ``ce_in``. A
+       response whose macro read falls in a held cycle meets the previous
+       response's tag context, its hits go to the wrong ROB entry, and its own
+       entry is never marked done, so the output stops for good.
+     - serious
+     - ``phase_valid`` stalls the whole core pipeline. In a held cycle no
+       register, valid bit, per-tag state, macro access or counter changes.
+     - ``phase`` (pulses at every phase with responses in flight),
+       ``matcher_pipeline`` model (variant ``matcher_no_repeat`` must fail)
+     - to be run

@@ -1,0 +1,18 @@
+Kumasi-TSQ documentation
+========================
+
+Kumasi-TSQ is a TCAM search sequencer with result reorder, one per lookaside
+channel of a packet processor, implemented in ASAP7.
+
+.. toctree::
+   :maxdepth: 1
+
+   specification
+   interface
+   pipeline
+   infrastructure
+   protocol_model
+   design_review
+
+The integration notes (``integration``) and the floorplan record
+(``floorplan``) will be added.

@@ -1,0 +1,744 @@
+Kumasi-TSQ specification
+========================
+
+Kumasi-TSQ is the TCAM search sequencer of a router's packet processor. It
+turns packet descriptors into search requests on a serial lookaside link,
+matches the responses, which return out of order, makes a second search for
+dependent profiles and returns one result per packet in packet order. The
+processor carries four of these blocks, one per lookaside channel. Each block
+takes descriptors from the packet pipeline at its west edge, talks to the
+lookaside PHY at its east edge and is configured over a register ring that
+passes its north edge.
+
+The block is one flat level, ``kumasi_tsq``, in ASAP7. It holds 14
+single-port SRAM macros and about 50,000 placed instances (estimate). A single
+level was chosen because the whole block fits one sign-off run, and flat
+timing then needs no abstracts.
+
+A descriptor (a 512-bit field vector, a packet ID and a profile) enters at the
+packet rate. The request builder reads the profile tables, forms a key of up to
+``NUM_SELECTORS`` 16-bit fields and keeps 16 further fields for a second key.
+The tag allocator gives the packet one of 256 tags, and the request is written
+into the request log at that tag. The issue arbiter sends one request word per
+link cycle through the transmit framer. The receiver checks each response, and
+the matcher reads the tag's context. For a dependent profile the chainer forms
+the second key from the first hit index and the retained fields and sends it
+ahead of new work. Each result waits in the 512-entry reorder buffer (ROB)
+until every earlier packet's result has left.
+
+Ports, word formats, registers and the observable effect of each reset are
+given in the interface document, and are not repeated here.
+
+Rates and throughput
+--------------------
+
+The core clock runs at four times the packet rate, so each macro can be
+accessed four times per packet, once per core cycle. The link runs at twice the
+packet rate.
+
+============  ========  ===========================================
+Clock         Rate      Work per packet cycle
+============  ========  ===========================================
+Packet        200 MHz   one descriptor in, one result out
+Link          400 MHz   two request words out, two response words in
+Core          800 MHz   four accesses to each macro
+============  ========  ===========================================
+
+A packet needs at most two searches, so with every profile dependent the link
+has no spare slot. Sends leave in the priority order given in the interface
+document (second requests, resends, then new requests). New requests must not
+leave link slots idle while a burst of second requests is served. The builder
+therefore writes each new request into the request log at its tag as soon as
+it is built, and pushes the tag into a new-request queue. The issue arbiter
+reads the log for the head of the queue whenever a link slot has no second
+request or resend. The queue never holds more entries than there are busy
+tags, so it is a FIFO of 256 tag numbers and needs no other storage.
+
+Two figures are measured by the testbench:
+
+======================  ==============  ========================================
+Figure                  Run             Definition and limit
+======================  ==============  ========================================
+``packets_per_kcycle``  ``workload``    Descriptors accepted and results
+                                        delivered (the smaller) per 1,000
+                                        packet cycles in the sustained window.
+                                        Must be 1,000.
+``turnaround_cycles``   ``turnaround``  Largest dependent turnaround in core
+                                        cycles, one dependent packet at a time.
+                                        Must be at most 14.
+======================  ==============  ========================================
+
+The ``workload`` run makes every profile dependent and gives every search a
+round trip drawn at random from 580 ns to 600 ns, so that responses return out
+of order. A round trip is counted as the PHY sees it, from the ``clk_link_out``
+edge at which the PHY samples a request to the edge at which the block samples
+the response. The source is always valid and the sink always ready. The
+``mixed`` run makes half of the profiles dependent, with round trips spread
+from 100 ns to 600 ns, and must also keep full rate.
+
+Tag pool
+~~~~~~~~
+
+Tags are handed out from a free list, in the way the cell store of a switch
+port processor hands out buffer pointers from a free list that is sized above
+what its path can hold ("IPP Signal Description", Working Note ARL-96-06,
+section "Test Signals"). A dependent packet holds its tag from acceptance until
+its result is written into the ROB, which is two round trips plus the local
+latency of the block. The cycle counts follow from the pipeline document, with
+the new-request queue empty:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Part of the tag life
+     - Core cycles
+     - Time
+   * - Acceptance to the first request at the PHY
+     - 12
+     - 15 ns
+   * - First round trip
+     -
+     - 600 ns
+   * - Response to the second request at the PHY (turnaround)
+     - 10
+     - 12.5 ns
+   * - Second round trip
+     -
+     - 600 ns
+   * - Second response to the ROB write
+     - 5
+     - 6.25 ns
+   * - Tag life
+     -
+     - 1,233.75 ns
+
+The turnaround here runs to the PHY's sample, one link cycle after the edge
+that launches the request, at which the interface document ends it (8 cycles).
+At one packet per 5 ns the tag life needs 247 tags.
+
+The builder accepts descriptors only while at least 4 tags are free, which
+covers the descriptors already accepted and not yet given a tag. At full rate
+one of them is always about to take its tag, so up to 253 tags carry packets.
+They cover 253 x 5 ns = 1,265 ns of tag life, and 31.25 ns (6 tags) are spare
+at a round trip of 600 ns.
+
+Round-trip spread
+~~~~~~~~~~~~~~~~~
+
+When round trips differ by up to S, a response can arrive up to S earlier than
+in the steady flow. The first responses of up to S/5 packets, sent one per
+packet cycle, can therefore arrive ahead of their turn, and their second
+requests go first. A queued request can wait up to S/5 link slots behind them,
+which is S/2 ns. A dependent packet can wait in this way at both of its sends,
+so its tag life grows by up to S.
+
+With every profile dependent and a round trip R, full rate needs
+
+    2 x R + 33.75 ns + S <= 1,265 ns
+
+At R = 600 ns this gives S up to 31.25 ns in the worst case, in which every
+packet waits the longest at both of its sends. Without spread the round trip
+can be up to 615 ns. The spread of 40 ns stated in the interface document needs
+8.75 ns more, which a reserve of 2 tags instead of 4 (10 ns) or 7 core cycles
+less latency would give.
+
+With half of the packets dependent, spread through the stream, and round trips
+from 100 ns to 600 ns (S = 500 ns), the link carries 1.5 requests per packet
+cycle and has a quarter of its slots spare. Of the up to 100 first responses
+that arrive ahead of their turn, half make second requests, so a queued request
+waits up to 50 link slots (125 ns).
+
+=======================  ===========  ===============
+Case                     Dependent    Not dependent
+=======================  ===========  ===============
+Sends                    2            1
+Life without waiting     1,233.75 ns  621.25 ns
+Waiting, at most         250 ns       125 ns
+Life                     1,483.75 ns  746.25 ns
+=======================  ===========  ===============
+
+The mean tag life is 1,115 ns, which is 223 of the 253 tags, so full rate
+holds. Outside these bounds the block stays correct and lowers
+``pkt_desc_ready`` (``exhaustion`` run).
+
+A tag that had a timed-out send stays off the free list until ``DRAIN_LIMIT``
+ticks after its last send. Each such tag lowers the spare count by one for that
+time.
+
+Reorder buffer size
+~~~~~~~~~~~~~~~~~~~
+
+A descriptor is accepted only when a tag and a ROB entry are both free. Results
+leave in order, so a slow packet at the head of the ROB holds every later entry.
+The ROB is sized so that full rate survives one resend of a dependent head
+packet at the default ``TIMEOUT`` of 52 ticks. A timeout takes effect between
+16 x ``TIMEOUT`` and 16 x ``TIMEOUT`` + 18 core cycles after the send.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Step of the head packet
+     - Core cycles
+     - Time
+   * - Acceptance to the first request at the PHY
+     - 12
+     - 15 ns
+   * - Send until the resend is queued, at most
+     - 850
+     - 1,062.5 ns
+   * - Resend queued until the PHY samples it, about
+     - 10
+     - 12.5 ns
+   * - Resend round trip
+     -
+     - 600 ns
+   * - Response to the second request at the PHY
+     - 10
+     - 12.5 ns
+   * - Second round trip
+     -
+     - 600 ns
+   * - Response to the ROB write and the output, about
+     - 9
+     - 11.25 ns
+   * - Total
+     -
+     - 2,313.75 ns
+
+The builder keeps 4 ROB entries in reserve in the same way, so up to 509
+entries cover 509 x 5 ns = 2,545 ns of arrivals, and about 230 ns (46 packets)
+are spare. Waiting behind second requests adds at most the spread and still
+leaves about 200 ns. Solving the same sum for the timeout, one resend
+keeps full rate for ``TIMEOUT`` up to 63 ticks (1,260 ns). If you set it
+higher, a resend at the head of the ROB can lower ``pkt_desc_ready`` for a
+while, and the block stays correct. With every profile dependent each resend
+also takes a link slot that would have carried a new request, and the spare
+tags absorb it.
+
+Clocks and modes
+----------------
+
+================  ==========================================  ==========  ====================================
+SDC name          Source                                      Period      Used by
+================  ==========================================  ==========  ====================================
+``clk_core``      port ``clk_core`` (south)                   1.250 ns    core pipeline and all macros
+``clk_link``      divide-by-2 of ``clk_core``, at its mux     2.500 ns    link port registers, framer, receiver
+``clk_pkt``       divide-by-4 of ``clk_core``, at its mux     5.000 ns    packet port registers
+``clk_ring``      port ``clk_ring`` (north)                   10.000 ns   ring node, asynchronous to the others
+``clk_link_fwd``  generated on output port ``clk_link_out``   2.500 ns    reference of the link ports
+================  ==========================================  ==========  ====================================
+
+The divider flops run on ``clk_core`` and have no reset, so the divided clocks
+never stop. The phase rule, the ``div_sync`` pulse and the held cycles are
+specified in the interface document (section "Clocks and phase"). Inside the
+block a ``phase_valid`` bit is low in every held cycle. It qualifies every core
+register enable, every clock gate enable, every macro ``ce_in`` and every
+pulse, so a held cycle stalls the whole core pipeline and keeps it aligned with
+the macros. A testbench assertion checks in every core cycle that the phase
+counter and the divider state agree.
+
+The packet neighbour builds its own packet clock from ``clk_core`` and the same
+``div_sync``, so no packet clock is forwarded. The link clock is forwarded on
+``clk_link_out`` and the link ports are timed against it at the pin.
+
+There are two modes:
+
+========  ===============  =============  =====================================================
+Mode      ``test_mode``    ``scan_en``    Clocking
+========  ===============  =============  =====================================================
+``func``  0                0              as above
+``scan``  1                1              every clock mux selects the delayed core clock, and
+                                          every register shifts on ``clk_core`` at 10 ns
+                                          through the eight chains
+========  ===============  =============  =====================================================
+
+In ``scan`` mode the ring mux also selects the delayed core clock, and every
+clock gate takes ``scan_en`` on its test enable, so no branch is gated during
+shift. At the estimated 11,000 flops the chains hold about 1,375 flops each.
+
+Clock root
+~~~~~~~~~~
+
+All clock structure sits at one root point at the die centre, fed by a trunk
+from the ``clk_core`` pin on the south edge. The divide-by-2 and divide-by-4
+flops each drive a test clock mux, and the generated clocks are created on the
+mux outputs with no buffer in between. The core clock passes through a delay
+matched to the divider flop's clock-to-output delay and then through an
+identical mux, which takes the delayed clock on both inputs. The test inputs of
+the divided muxes take the core clock after the matched delay, so the three
+trees start together in both modes. The ring clock comes from its north pin
+through a mux of its own, whose test input also takes the delayed core clock.
+The clock gates follow the muxes near the root. The divider flops, muxes,
+matched delay, clock gates and clock buffers are SLVT cells. SLVT cells must
+stay within 28% of all cells, and RVT and LVT cells are free.
+
+The matched delay is there because the divided clocks leave the root a flop's
+clock-to-output later than the raw core clock would. Without it every
+synchronous crossing starts with that offset, which takes most of the 80 ps
+skew budget at SS and changes with the corner. With it the offset tracks the
+divider flop across corners, and hold across the divider at FF stays within the
+budget. The infrastructure document gives the cells of the root and their
+delays from the kit's tables before placement. There the flop and the matched
+delay differ by under 3 ps at every corner, and flop and mux together take
+about 87 ps at SS against the 100 ps that the budget below allows.
+
+The clock muxes are static, so ``test_mode`` must change only while the block
+is in reset.
+
+Clock latency budget
+~~~~~~~~~~~~~~~~~~~~
+
+The insertion delay limits are 350 ps on the core tree and 420 ps on the
+divided trees. Skew must stay within 80 ps inside each domain and between the
+core tree and a divided tree at every synchronous crossing, at SS and at FF.
+The budget at SS:
+
+===================================  ==========  ================
+Segment                              Core tree   Divided trees
+===================================  ==========  ================
+Trunk from the pin to the root       50 ps       50 ps
+Matched delay or divider flop        70 ps       70 ps
+Clock mux                            30 ps       30 ps
+Gates and distribution               200 ps      200 ps to 270 ps
+Total                                350 ps      350 ps to 420 ps
+Limit                                350 ps      420 ps
+===================================  ==========  ================
+
+The divided trees may use their extra 70 ps only at registers that no crossing
+sees. The ring tree has no insertion limit, and its skew limit is the 80 ps
+within its own domain.
+
+Port timing
+~~~~~~~~~~~
+
+==========  =============================================  ===========  ============
+Edge        Reference clock                                Input delay  Output delay
+==========  =============================================  ===========  ============
+West        ``clk_pkt`` at its mean arrival                2,250 ps     2,500 ps
+East        ``clk_link_fwd`` at the ``clk_link_out`` pin   1,000 ps     1,000 ps
+North       ``clk_ring``                                   5,000 ps     5,000 ps
+South       ``clk_core``                                   500 ps       500 ps
+==========  =============================================  ===========  ============
+
+Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF.
+Setup uncertainty is 3% of each period and hold uncertainty 10 ps. In ``scan``
+mode every port has 500 ps each way. The asynchronous reset inputs are bounded
+like the ring handshake (see `Crossings`_).
+
+Crossings
+---------
+
+``clk_link`` and ``clk_pkt`` are generated from ``clk_core``, so every transfer
+between them and the core is synchronous and timed by static timing analysis.
+Each transfer is captured at a fixed phase, one core period after it was
+launched. This follows the switch port processor whose cell clock is a fixed
+submultiple of its core clock and whose inputs are sampled once per cell time
+at a set clock period ("IPP Signal Description", Working Note ARL-96-06,
+sections "Other Core Signals" and "General Input Signal Timing").
+
+=================  ==========================================  =====================================
+Transfer           Launch                                      Capture
+=================  ==========================================  =====================================
+packet to core     packet edge at the start of phase 0         core edge at the start of phase 1
+core to packet     core register loaded in phase 2             packet edge at the start of phase 0
+link to core       link edge at the start of phase 0 or 2      core edge at the start of phase 1 or 3
+core to link       core register loaded in phase 0 or 2        link edge at the start of phase 2 or 0
+=================  ==========================================  =====================================
+
+A register loaded in phase *k* captures at the edge that ends phase *k*. A core
+register that feeds a slow domain changes again only after the slow edge has
+sampled it. The issue register is loaded in phases 0 and 2 rather than 1 and 3,
+because a held phase 1 would otherwise let it change one core edge ahead of the
+link edge and the link would skip a word. The timing analysis checks each of
+these paths between the closest pair of edges, which is one core period (1.25
+ns) for setup and the same edge for hold. That is exactly what the design
+needs, so no multicycle path is used. The 384-bit request and 512-bit
+descriptor buses cross in this way every slow cycle. Their registers are placed
+next to each other in the channels, so one core period is enough. A multicycle
+path would be used only where the floorplan cannot bring the two registers
+together, and then with a written reason and a testbench assertion on the
+enable phase.
+
+The ring node and the core exchange commands with a four-phase request and
+acknowledge through two-flop synchronizers (``tsq_sync2``). Zero on both sides
+is idle, and the core acts only on a rising request, so a ring reset that
+clears the request never starts a command. The command and reply data are held
+stable while the request or acknowledge is high. Because a synchronized
+request cannot be used sooner than one core period after it enters the first
+flop, the data and handshake paths are bounded by ``set_max_delay`` of
+1.25 ns. The reset inputs enter only the first flop of their synchronizers and
+are bounded in the same way.
+
+Resets
+------
+
+The effect of each reset alone, as seen at the ports, is given in the interface
+document (section "Resets"). Inside the block:
+
+* ``rst_n`` is synchronized once on ``clk_core``. The packet and link domain
+  resets are taken from that one signal at a fixed phase, so the three domains
+  leave reset in the same packet cycle.
+* ``rst_link_n`` is synchronized on the core clock and ``rst_ring_n`` on the
+  ring clock. The link reset state also reaches the core (``link_down``),
+  which then sends nothing and holds every age and attempt count.
+* The divider flops have no reset. While ``rst_n`` is asserted the registered
+  ``div_sync`` pulse loads them and the phase counter.
+* After ``rst_n`` the block drains for a fixed 256 ticks, independent of
+  ``TIMEOUT`` and its reset value. The counter macros are cleared by a sweep of
+  their 128 rows, one row per packet cycle (640 ns), in the same window, and a
+  ring command that reached the core waits until the drain ends.
+
+Every register has a synchronous reset or none, because ASAP7 has no scannable
+flop with an asynchronous reset. The synchronizers are built from plain flops
+with the raw reset on the first flop's data input, so no asynchronous reset pin
+is used anywhere. The profile tables are not reset. The tag generations return to 0, which the post-reset drain makes safe.
+
+The drain covers every answer to a request sent before the reset. A request
+leaves the port no later than the reset, and the PHY must answer within
+``DRAIN_LIMIT`` ticks or never. The largest ``DRAIN_LIMIT`` is 255 ticks
+(5,100 ns), and the drain is 256 ticks (5,120 ns), so the last possible
+answer arrives at least one tick before the drain ends.
+
+Units
+-----
+
+====================  ========================  ==========  =====================================================
+Unit                  Module                    Domain      Function
+====================  ========================  ==========  =====================================================
+Clocks and resets     ``tsq_clocks``            root        Dividers, muxes, matched delay, phase counter,
+                                                            ``phase_valid``, reset synchronizers
+Packet input port     ``tsq_pkt_in``            packet      Two-entry skid buffer on ``pkt_desc_*``, registered
+                                                            ready
+Request builder       ``tsq_builder``           core        Captures the descriptor, reads the profile tables,
+                                                            selects the key and retained fields, writes the
+                                                            request log, queues the tag
+Tag allocator         ``tsq_tag_alloc``         core        Free list of 256 tags in flops, per-tag state
+                                                            (busy, stage, generation, send count, send stamp,
+                                                            hold-off), timeout sweep
+Issue arbiter         ``tsq_issue``             core        Second request, then resend, then queued new request
+                                                            for each link slot
+Transmit framer       ``tsq_framer``            link        CRC-32, idle words, ``lnk_tx_*`` port register
+Receiver              ``tsq_receiver``          link, core  ``lnk_rx_*`` port register, CRC-16 check, transfer
+                                                            to the core
+Matcher               ``tsq_matcher``           core        Reads the tag context and per-tag state, drops stale
+                                                            and corrupt responses, writes hits to the ROB
+Chainer               ``tsq_chainer``           core        Forms the second request from the retained key and
+                                                            the first hit index, writes it to the log
+Reorder buffer        ``tsq_rob``               core        512 entries by packet sequence number, a lap bit in
+                                                            each entry marks it complete, in-order read to the
+                                                            output
+Packet output port    ``tsq_pkt_out``           packet      Two-entry skid buffer on ``pkt_res_*``
+Counters              ``tsq_counters``          core        Four 64-bit counters per profile, read-modify-write,
+                                                            clear sweep
+Ring node             ``tsq_ring_node``         ring        16-bit daisy chain, frame decode by hop count,
+                                                            four-phase handshake to the core
+Configuration         ``tsq_config``            core        Registers, command completion, profile table writes
+====================  ========================  ==========  =====================================================
+
+``NUM_SELECTORS`` is the sizing parameter, 16 to 20, planned at 20. Each
+selector picks one of the 32 fields of the descriptor by a 5-bit index. The
+retained fields are stored at the first search already placed in the second
+key's layout, so the chainer only inserts the index and the header and never
+reads the profile tables. The profile flags that a packet needs later are
+copied into its tag context.
+
+A few rules inside the units carry the protocol of the interface document:
+
+* The stage of a packet (first or second search) is kept in the per-tag flops,
+  so the tag context is written only at allocation.
+* A tag's generation advances when a send is queued, in the same step as the
+  check of any response to that tag. A late answer to the old send is then
+  stale.
+* Each search is sent at most four times, so the ROB head is never blocked for
+  good.
+* A packet that completes with no second search writes both halves of its ROB
+  entry, the second half with its valid bits clear, because the macros have no
+  write mask.
+
+The link protocol and the matcher pipeline each have a model that is checked
+before their RTL is written (``make model``). The protocol model document gives
+what each model covers and leaves out.
+
+Memories
+--------
+
+Every macro sits behind a wrapper with a behavioural model written by the
+project. ``ce_in`` is low in every unused slot and whenever ``phase_valid`` is
+low. A read returns data in the core cycle after it.
+
+===============  ======================  =====  =============================  =========================================
+Memory           Macro, wrapper          Count  Organisation                   Accesses per packet (of 4 per macro)
+===============  ======================  =====  =============================  =========================================
+Tag context      ``fakeram_256x64``,     1      tag to packet ID, ROB index,   3 reads (two responses, one
+                 ``tsq_sram_256x64``            profile, flags                 timed-out send), 1 write
+                                                                               (allocation)
+Retained keys    ``fakeram_256x128``,    2      tag to 256 bits of the         1 write, up to 2 reads
+                 ``tsq_sram_256x128``           second key
+Request log      ``fakeram_256x128``     3      tag to the 384-bit request     1 build write, and 2 of chained write
+                                                word                           or issue read
+Reorder buffer   ``fakeram_256x128``     4      2 banks by entry bit 0, each   per macro: up to 3 writes, 1 read
+                                                2 macros wide (first and
+                                                second half)
+Profile table    ``fakeram7_64x256``,    2      profile to key recipe, and     1 read, 1 configuration write
+                 ``tsq_sram_64x256``            to retained recipe and flags
+Counters         ``fakeram7_128x64``,    2      profile and counter index to   1 read-modify-write (2 accesses),
+                 ``tsq_sram_128x64``            64-bit count                   1 ring read or clear, 1 sweep write
+                                                                               during the drain
+===============  ======================  =====  =============================  =========================================
+
+The framer inserts the current generation and recomputes the CRC-32 at each
+send, so a resend does not rewrite the log. Two responses and one timed-out
+send can complete packets in one packet cycle, possibly in the same ROB bank,
+so each ROB macro has three write slots and one read slot. The slots, phase by
+phase:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Phase 0
+     - Phase 1
+     - Phase 2
+     - Phase 3
+   * - Tag context
+     - read for C
+     - read for A
+     - write at allocation
+     - read for B
+   * - Retained keys
+     - spare
+     - read for B
+     - write from the builder
+     - read for A
+   * - Request log
+     - spare
+     - second-request write or issue read
+     - write from the builder
+     - second-request write or issue read
+   * - Each ROB macro
+     - write for A
+     - output read
+     - write for B
+     - write for C
+   * - Profile tables
+     - descriptor read
+     - spare
+     - configuration read or write
+     - spare
+   * - Counters
+     - increment read
+     - sweep write in the drain
+     - increment write
+     - ring read or clear
+
+A and B are the responses captured at the link edges that start phases 0 and
+2, and C is a timed-out send. The pipeline and infrastructure documents give
+the units' side of each slot. Read data is valid only in the cycle after a
+read. When that cycle is a held one, the top level repeats the read through
+the held cycles, and a write is never repeated.
+
+The fakeram views are typical-only, so every timing and power figure that
+passes through a macro is an estimate and is marked as one.
+
+Dependent turnaround
+~~~~~~~~~~~~~~~~~~~~
+
+The turnaround runs from the link edge at which the response is captured (E0)
+to the link edge that launches the second request. The response read slots of
+the tag context and retained key macros are reserved, so no stage waits for a
+slot. For a response in link slot A (slot B runs two phases later):
+
+=====  =====  =============================================================
+Edge   Phase  Event
+=====  =====  =============================================================
+E0     0      Link port register captures the response
+E1     1      Core receive register captures it
+E2     2      Tag context macro samples the tag, per-tag state registered
+E3     3      Tag context, per-tag state, response fields and CRC-16 check
+              registered
+E4     0      Decision registered, retained-key macros sample the tag
+E5     1      Second request registered in the chainer, per-tag state
+              updated
+E6     2      Request log written with the second request
+E7     3      Issue register loaded
+E8     0      ``lnk_tx`` launches the second request
+E10    2      The PHY samples it
+=====  =====  =============================================================
+
+The turnaround is 8 core cycles to the launching edge and 10 to the PHY's
+sample, against the limit of 14, when no held cycle intervenes. The pipeline
+document gives each stage in detail.
+
+Power and idle
+--------------
+
+Clock gates sit near the root of each tree, so an idle branch stops close to
+its source. The gated branches are:
+
+==========  ======================================================================
+Tree        Gated branches
+==========  ======================================================================
+Core        request path, response path, output path, per-tag state, free list,
+            counters and their macros, configuration registers, and smaller
+            gates on the wide data registers (descriptor, recipe, key passes,
+            queue entries, issue word, second-request word)
+Link        ``lnk_tx`` port register
+Packet      input buffer, output buffer
+Ring        everything but the output register and the acknowledge synchronizer
+==========  ======================================================================
+
+Every core enable includes ``phase_valid`` (the counter read capture aside) and
+every enable is timed against its gated clock. The per-tag state is enabled
+while any tag is busy, held off the free list or just allocated, so timeouts
+and drain limits still run when the link goes quiet. The free list is enabled
+on an allocation or a free. The ``lnk_rx`` port register and the core receive
+register are not gated, because the capture at E1 cannot wait for a registered
+enable. The packet input gate opens on the port handshake itself
+(``pkt_desc_valid`` with the registered ready, or the core taking the buffer
+head), so the first descriptor after idle is captured in the same packet
+cycle. The pipeline and infrastructure documents list every gate with its
+enable.
+
+The block is idle when the link carries idle words, no descriptor is offered,
+the ring is idle and no tag is busy or held. Then only the dividers, the phase
+counter, the gate enables, the synchronizers, the ungated registers (the
+``lnk_rx`` port register, the core receive register, ``accept_ok``, the drain
+counter and the macro read-repeat registers), the ring output register and the
+tree trunks switch. Idle standard-cell power must be at most 15% of full load.
+It is measured from the testbench's idle interval against the sustained window
+of the same ``workload`` run.
+
+Floorplan
+---------
+
+The macros stand in four columns, two on each side of a central area of
+standard cells, with a channel between the columns of each side. The data flows
+from west to east and back: descriptors enter at the west, requests leave and
+responses enter at the east, and results leave at the west.
+
+::
+
+                         north: ring ports, clk_ring
+      +------+-------+------+-------------------+------+-------+------+
+      |  W1  | west  |  W2  |   centre          |  E2  | east  |  E1  |
+      | ROB0 | chan. | ROB3 |   field select    | RET0 | chan. | LOG0 |
+      | ROB1 | pkt   | CNT0 |   tag allocator   | RET1 | rx    | LOG1 |
+      | ROB2 | ports | CNT1 |   ROB control     | TAG  | match | LOG2 |
+      |      | ROB   | PRF0 |   configuration   |      | chain |      |
+      |      | read  | PRF1 |   clock root      |      | frame |      |
+      +------+-------+------+-------------------+------+-------+------+
+                  south: clk_core, resets, div_sync, test pins
+
+=====================  ===============  =====  ===========================  =============================
+Macro (LEF)            Size (um)        Count  Instances                    Column
+=====================  ===============  =====  ===========================  =============================
+``fakeram_256x128``    16.72 x 84.0     9      ``u_rob0`` to ``u_rob3``,    W1 (ROB0 to 2), W2 (ROB3),
+                                               ``u_retained0``,             E2 (RET), E1 (LOG)
+                                               ``u_retained1``,
+                                               ``u_log0`` to ``u_log2``
+``fakeram_256x64``     16.72 x 42.0     1      ``u_tag_ctx``                E2
+``fakeram7_64x256``    33.25 x 46.8     2      ``u_profile0``,              W2
+                                               ``u_profile1``
+``fakeram7_128x64``    16.72 x 21.6     2      ``u_counter0``,              W2
+                                               ``u_counter1``
+=====================  ===============  =====  ===========================  =============================
+
+The sizes are those of the kit's LEF views. The macros take 17,177 um2. Each
+macro has its signal and clock pins on M4 along one long side and a halo of
+2 um all round, in which no standard cell is placed. The columns are:
+
+======  ==================================  =================  ==================
+Column  Macros, north to south              Width with halos   Height with halos
+======  ==================================  =================  ==================
+W1      ROB0, ROB1, ROB2                    20.72 um           264.0 um
+W2      ROB3, CNT0, CNT1, PRF0, PRF1        37.25 um           240.8 um
+E2      RET0, RET1, TAG                     20.72 um           222.0 um
+E1      LOG0, LOG1, LOG2                    20.72 um           264.0 um
+======  ==================================  =================  ==================
+
+Each column's pins face the channel beside it, so W1 and E2 are mirrored. The
+port registers sit in the channels, which are at least 15 um wide. The request
+log is at the east edge next to the framer, the retained keys and tag context
+face the matcher and chainer, and the ROB faces the output path at the west.
+
+==========  ========  ============  ================================================
+Edge        Pins      Layers        Placement
+==========  ========  ============  ================================================
+West        770       M6            within 104 um about mid-height
+East        515       M6            within 100 um about mid-height
+North       36        M5, M7        anywhere on the edge
+South       22        M5, M7        anywhere on the edge
+==========  ========  ============  ================================================
+
+West and east pins are on M6 because the macro columns block M4 beneath them,
+and the port pins reach the channel registers over the edge columns. At one pin
+on every second M6 track (0.128 um) the 770 west pins need 98.6 um, which fits
+the 104 um span. The spans are kept about mid-height to shorten the divided
+trees to the port registers.
+
+Outline
+~~~~~~~
+
+The core is a rectangle with a width to height ratio of 1:1.5 and a starting
+utilization of 52%. Utilization counts the standard cells and the macros
+together with their 2 um halos, because no cell can be placed in a halo:
+
+    A_core = (A_cells + A_macros + A_halos) / 0.52
+
+    W = sqrt(A_core / 1.5),  H = 1.5 x W
+
+The halos add 5,032 um2 to the 17,177 um2 of the macros (a 256x128 macro takes
+20.72 x 88.0 um with its halo), so the macros count as 22,209 um2.
+
+================================  ==================  ==============================
+Quantity                          Estimate            From the first synthesis
+================================  ==================  ==============================
+A_cells                           8,000 um2           (to be filled in)
+A_macros + A_halos                22,209 um2          22,209 um2
+A_core                            58,094 um2          (to be filled in)
+W x H                             196.8 x 295.2 um    (to be filled in)
+================================  ==================  ==============================
+
+The estimate assumes about 11,000 scan flops and 39,000 other cells. Fill in
+A_cells from the area report of the first synthesis and derive the outline by
+the formula above. The floorplan script rounds the core to whole sites and
+rows and adds a 2.16 um margin on every side for the die. The outline is fixed
+from the synthesized area at RTL freeze. Note that the router's own area
+report leaves out the halos, so at the estimate it shows about 43%
+(25,177 / 58,094).
+
+At the estimated width the four columns take 99.4 um with their halos. The
+remaining 97.4 um is shared between the west channel, the centre and the east
+channel in the ratio 25 : 40 : 35 (24.3, 39.0 and 34.1 um), and each channel
+must be at least 15 um wide.
+
+The three-high columns W1 and E1 need 264 um of core height. H falls below that
+when A_core < 264^2 / 1.5 = 46,464 um2, which is when A_cells is under
+1,952 um2. The utilization then stays at 52% and the columns are restacked
+from each edge inwards. A column taller than the core passes its lowest macros
+to the top of the next column of the same half, which faces the same channel,
+and what that column cannot hold goes to a new column behind it that faces the
+centre. Each column is centred in height.
+
+Power grid
+----------
+
+===========  ================================================================
+Layers       Use
+===========  ================================================================
+M1, M2       standard-cell rails
+M5, M6       straps, with M5 also over the macros to reach their M4 supply
+             pins
+M7           sparse straps that join M6 to M8, which run the same way
+M8, M9       mesh, with the block's supply pins on M9
+M1 to M7     signal routing (nothing above M7)
+===========  ================================================================
+
+Static IR drop must stay within 3% on each rail. The check takes 3 mW in each
+active 256x128 macro and 1.5 mW in each smaller one, 34.5 mW for all 14
+macros, on top of the standard-cell power. The fakeram power figures are
+typical-only, so the IR-drop result is an estimate. The 3% is this block's own
+drop from its supply pins. The drop in the processor's grid above the pins adds
+to it and is shared out at integration.
