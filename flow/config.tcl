@@ -1,0 +1,72 @@
+# Kumasi-TSQ layout settings
+
+# Kit
+set platform $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap vt {R L SL} { string cat $platform/lef/asap7sc7p5t_28_ $vt _1x_220121a.lef }]
+set macro_masters {fakeram_256x64 fakeram_256x128 fakeram7_64x256 fakeram7_128x64}
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+set power_net VDD
+set ground_net VSS
+
+# Libraries at the slow corner
+set lib_groups {AO INVBUF OA SEQ SIMPLE}
+set lib_vts {RVT LVT SLVT}
+
+# Cells that placement repair may not use (kit bars, flops without a scan twin, SLVT logic)
+set dont_use_cells {
+    *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
+    DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx* SDF* ICG*
+    *_ASAP7_75t_SL
+}
+
+# Floorplan
+set target_utilization 0.52
+set aspect_height_over_width 1.5
+set core_margin 2.16
+set macro_halo 2.0
+set min_channel 15.0
+set channel_shares {west 0.25 centre 0.40 east 0.35}
+
+# Macro columns from west to east. Each entry is a column name, the side its pins face, and its
+# wrappers from top to bottom. The edge columns sit flush with the core edge.
+set macro_columns {
+    W1 east {u_rob0 u_rob1 u_rob2}
+    W2 west {u_rob3 u_counter0 u_counter1 u_profile0 u_profile1}
+    E2 east {u_retained0 u_retained1 u_tag_ctx}
+    E1 west {u_log0 u_log1 u_log2}
+}
+
+# Taps
+set tap_distance 25.0
+set row_min_width 14.0
+
+# Pins
+set west_pins {pkt_*}
+set east_pins {lnk_* clk_link_out}
+set north_pins {ring_* clk_ring rst_ring_n}
+set south_pins {clk_core rst_n rst_link_n div_sync test_mode scan_en scan_in* scan_out*}
+set side_pin_layers {M6}
+set edge_pin_layers {M5 M7}
+set west_pin_span 104.0
+set east_pin_span 100.0
+
+# Power grid
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.6 pitch 10.8 offset 2.0}
+set m6_strap {width 0.288 spacing 0.6 pitch 10.8 offset 2.0}
+set m7_strap {width 0.544 spacing 1.0 pitch 21.6 offset 6.0}
+set m8_strap {width 1.6 spacing 2.0 pitch 21.6 offset 4.0}
+set m9_strap {width 1.6 spacing 2.0 pitch 21.6 offset 4.0}
+set upper_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+set supply_pin_layers {M9}
+
+# Scan
+set scan_chains 8
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# Placement
+set place_density 0.62
+set signal_layers M1-M7

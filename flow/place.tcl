@@ -1,0 +1,132 @@
+# Kumasi-TSQ placement
+
+source [file join [file dirname [info script]] load.tcl]
+open_stage scan_swap
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+global_placement -timing_driven -density $place_density
+
+# Find the flop inputs that a net reaches, through buffers and inverters
+proc flop_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDF* $master]} {
+            lappend loads $iterm
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend loads {*}[flop_loads [$output getNet]]
+                }
+            }
+        } else {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+# A synchronizer's first stage drives nothing but the next flop's data input. No chain may end on
+# one, or its possibly metastable value would leave the block on a scan output.
+proc feeds_only_a_flop {flop} {
+    set net [[$flop findITerm QN] getNet]
+    if {$net eq "NULL"} { return 0 }
+    set loads [flop_loads $net]
+    expr {[llength $loads] == 1 && [[[lindex $loads 0] getMTerm] getName] eq "D"}
+}
+
+proc centre {inst} {
+    global dbu
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+# Order the scan flops by location into balanced chains, one vertical slab of the core each. A chain
+# runs north along the west half of its slab and back south along the east half, so that it starts
+# and ends near its pins on the south edge.
+set flops {}
+foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+        lappend flops [list $inst {*}[centre $inst]]
+    }
+}
+set flops [lsort -real -index 1 $flops]
+set count [llength $flops]
+set chains {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set first [expr {$chain * $count / $scan_chains}]
+    set last [expr {($chain + 1) * $count / $scan_chains - 1}]
+    set slab [lrange $flops $first $last]
+    set half [expr {[llength $slab] / 2}]
+    set north [lsort -real -index 2 [lrange $slab 0 [expr {$half - 1}]]]
+    set south [lsort -real -decreasing -index 2 [lrange $slab $half end]]
+    set order [lmap entry [concat $north $south] { lindex $entry 0 }]
+    set end [expr {[llength $order] - 1}]
+    while {[feeds_only_a_flop [lindex $order $end]]} {
+        incr end -1
+    }
+    set order [concat [lreplace $order $end $end] [list [lindex $order $end]]]
+    lappend chains $order
+}
+
+# Give the slabs to the scan ports from west to east, by where each port pair sits
+set pairs {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+        error "scan port pair $chain is missing"
+    }
+    lassign [$scan_in getFirstPinLocation] found in_x
+    lassign [$scan_out getFirstPinLocation] found out_x
+    lappend pairs [list $scan_in $scan_out [expr {$in_x + $out_x}]]
+}
+set pairs [lsort -integer -index 2 $pairs]
+
+# Stitch each chain from its scan input to its scan output. The scan output was tied low in the
+# RTL until now, so its tie cell goes.
+foreach pair $pairs order $chains {
+    lassign $pair scan_in scan_out
+    set net [$scan_in getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block [$scan_in getName]]
+        $scan_in connect $net
+    }
+    foreach flop $order {
+        [$flop findITerm SI] connect $net
+        set net [[$flop findITerm QN] getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block [$flop getName]_scan]
+            [$flop findITerm QN] connect $net
+        }
+    }
+    set tied [$scan_out getNet]
+    foreach iterm [$tied getITerms] {
+        set tie [$iterm getInst]
+        if {![string match TIELO* [[$tie getMaster] getName]]} {
+            error "[$scan_out getName] is driven by [$tie getName], not by a tie cell"
+        }
+        odb::dbInst_destroy $tie
+    }
+    $scan_out disconnect
+    odb::dbNet_destroy $tied
+    $scan_out connect $net
+    puts "flow: chain [$scan_in getName] to [$scan_out getName], [llength $order] flops"
+}
+
+# Buffer the ports, and repair slew, load and fanout. The nets of ports under case analysis are
+# named for repair too, or scan_en would keep every scan flop as a load.
+buffer_ports
+repair_design -case_ports
+
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies
+
+save_stage place
+write_verilog -remove_cells [list $tap_cell] $run_dir/place.v
