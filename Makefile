@@ -17,7 +17,7 @@ RTL_SOURCES := $(shell cat rtl/files.f 2>/dev/null)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 LAYOUT_SETTINGS := flow/config.tcl flow/load.tcl
 
-.PHONY: all synth floorplan place check-floorplan equivalence ci-flow early ci-signoff model-test
+.PHONY: all synth floorplan place check-floorplan equivalence ci-flow early ci-signoff own-test
 
 all: place
 
@@ -73,9 +73,9 @@ early: $(LAYOUT_DIR)/place.odb
 ci-signoff:
 	signoff run signoff/kumasi_tsq.toml --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff-ci
 
-# Reference model and own checks, each run against good and bad inputs
-model-test:
-	/usr/bin/python3 -m pytest -q model tests/scripts
+# Own checks, each run against good and bad inputs
+own-test:
+	PYTHONDONTWRITEBYTECODE=1 /usr/bin/python3 -m pytest -v -p no:cacheprovider tests/scripts
 
 # Other parts of the flow
 -include model/model.mk

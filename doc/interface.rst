@@ -455,7 +455,11 @@ can meet: whichever the block takes first decides, and the other has no effect
 A tag that has had a timed-out send is held off the free list after its packet
 completes, until ``DRAIN_LIMIT`` ticks have passed since its last send. The PHY
 must deliver every answer within ``DRAIN_LIMIT`` ticks of its request leaving the
-port, or never. ``TIMEOUT`` must be between 1 and ``DRAIN_LIMIT``.
+port, or never, and at most one answer for each request. A repeated answer is
+dropped as stale while fewer than 16 sends of its tag have been queued since the
+original request, but the block cannot tell a repeat from a new answer after
+that, so the PHY must not repeat answers. ``TIMEOUT`` must be between 1 and
+``DRAIN_LIMIT``.
 
 While the link is in reset (``rst_link_n`` low), nothing is sent, responses are
 ignored, and every send's age and attempt count is held. After the release,
