@@ -2,7 +2,7 @@
 package tsq_pkg;
 
   // sizing
-  parameter int NUM_SELECTORS = 20;
+  parameter int NUM_SELECTORS = 16;
   parameter int NUM_RETAINED = 16;
   parameter int NUM_TAGS = 256;
   parameter int ROB_ENTRIES = 512;
@@ -53,6 +53,8 @@ package tsq_pkg;
   parameter logic [15:0] REG_RESENDS = 16'h0007;
   parameter logic [15:0] REG_ABANDONED = 16'h0008;
   parameter logic [63:0] ID_VALUE = 64'h0000_0000_7453_0001;
+  parameter logic [15:0] REG_PROFILE_BASE = 16'h1000;
+  parameter logic [15:0] REG_COUNTER_BASE = 16'h2000;
 
   // register defaults, in ticks of 16 core cycles (20 ns)
   parameter logic [7:0] TIMEOUT_DEFAULT = 8'd52;
