@@ -233,9 +233,10 @@ Valid, once raised, must stay high with its data unchanged until the transfer;
 the block keeps to this rule on ``pkt_res_*`` and expects it on
 ``pkt_desc_*``.
 
-``pkt_desc_ready`` is a register. It is low while any of the following holds:
-``rst_n`` or the drain after it, ``CONTROL[0]`` is 0, no tag is free, no
-reorder-buffer entry is free, or the two-entry input buffer is full. With the
+``pkt_desc_ready`` is a register. It is low during ``rst_n`` and the drain
+after it, while ``CONTROL[0]`` is 0, and while the two-entry input buffer is
+full. A descriptor waits in that buffer until a tag and a reorder-buffer entry
+are free, so the buffer fills and ready falls when either runs out. With the
 source always valid and the sink always ready, the block accepts one
 descriptor in every packet cycle, and ``pkt_desc_ready`` stays high, within the
 round-trip bound given under `Full-rate bound`_.

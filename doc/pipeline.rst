@@ -120,9 +120,6 @@ the three passes have ``ceil((NUM_SELECTORS + 16) / 3)`` lanes, each a
 ``tsq_pkg``, and 12 for 18 to 20 selectors. Key units at or above the lesser
 of the key length and ``NUM_SELECTORS`` are loaded as zero.
 
-Flow control
-~~~~~~~~~~~~
-
 The head waits in the input buffer while no tag is prefetched or all 512
 reorder-buffer entries are in use. The free picker clears a tag from the free
 list when it offers it, and the tail counts an entry from the cycle after the

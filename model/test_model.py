@@ -65,8 +65,10 @@ def test_read_num_selectors(tmp_path):
     package.write_text("package tsq_pkg;\n  parameter int NUM_SELECTORS = 16;\nendpackage\n")
     assert tsq.read_num_selectors(package) == 16
     package.write_text("package tsq_pkg;\nendpackage\n")
-    assert tsq.read_num_selectors(package) == 20
-    assert tsq.read_num_selectors(tmp_path / "missing.sv") == 20
+    with pytest.raises(ValueError):
+        tsq.read_num_selectors(package)
+    with pytest.raises(OSError):
+        tsq.read_num_selectors(tmp_path / "missing.sv")
 
 
 def counting_fields():
@@ -230,18 +232,18 @@ def test_tag_link_reset_holds_age():
     assert tag.queued and tag.sends == 2
 
 
-def test_tag_reset_keeps_generation_and_drains():
+def test_tag_reset_clears_generation_and_drains():
     tag = tsq.TagModel(tag=0, timeout=2, drain_limit=4)
     tag.allocate(packet_id=1, dependent=False)
     tag.send()
     tag.reset()
-    assert tag.generation == 1 and tag.state == tsq.TagModel.FREE
+    assert tag.generation == 0 and tag.state == tsq.TagModel.FREE
     assert tag.response(answer(tag, 1)) == "drained"
     assert tag.stale == 0
     with pytest.raises(RuntimeError):
         tag.allocate(packet_id=2, dependent=False)
     tag.tick(tsq.RESET_DRAIN_TICKS)
-    assert tag.allocate(packet_id=2, dependent=False) == 2
+    assert tag.allocate(packet_id=2, dependent=False) == 1
 
 
 def test_ring_frames():

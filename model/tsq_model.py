@@ -7,7 +7,6 @@ from pathlib import Path
 REPO = Path(__file__).resolve().parent.parent
 PACKAGE_FILE = REPO / "rtl" / "tsq_pkg.sv"
 
-NUM_SELECTORS_DEFAULT = 20
 NUM_RETAINED = 16
 NUM_FIELDS = 32
 KEY_UNITS = 20
@@ -80,12 +79,11 @@ def response_crc(word):
 # read the package constants
 
 def read_num_selectors(path=PACKAGE_FILE):
-    try:
-        text = Path(path).read_text()
-    except OSError:
-        return NUM_SELECTORS_DEFAULT
+    text = Path(path).read_text()
     match = re.search(r"parameter\s+int\s+NUM_SELECTORS\s*=\s*(\d+)\s*;", text)
-    return int(match.group(1)) if match else NUM_SELECTORS_DEFAULT
+    if not match:
+        raise ValueError(f"no NUM_SELECTORS in {path}")
+    return int(match.group(1))
 
 
 # pack and unpack profile rows
@@ -411,8 +409,7 @@ class TagModel:
             self.timeout_check()
 
     def reset(self):
-        generation = self.generation
-        self.__init__(self.tag, self.timeout, self.drain_limit, generation)
+        self.__init__(self.tag, self.timeout, self.drain_limit, 0)
         self.drain = RESET_DRAIN_TICKS
 
 
