@@ -86,3 +86,39 @@ $(EQ_DIR)/pass: $(LAYOUT_DIR)/place.odb
 empty :=
 space := $(empty) $(empty)
 comma := ,
+
+# One session of the view script on the finished layout, a corner at a time, or the abstract,
+# netlist, parasitics and constraints: $(call layout_view,CORNER)
+define layout_view
+	@echo "views: $(1)"
+	@cd $(LAYOUT_DIR) && RUN_DIR=$(abspath $(LAYOUT_DIR)) PNR_THREADS=$(PNR_THREADS) \
+		FLOW_SDC=$(abspath $(SYNTH_DIR))/kumasi_tsq.sdc VIEW_CORNER=$(1) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
+		/usr/bin/time -f 'views $(1): %e s, %M KB' -o views_$(1).time \
+		$(PNR) -exit -no_init -threads $(PNR_THREADS) $(CURDIR)/flow/views.tcl > views_$(1).log 2>&1 \
+		|| { tail -30 views_$(1).log; exit 1; }
+	@cat $(LAYOUT_DIR)/views_$(1).time
+endef
+
+# The clock report on one stage's database, a session for each corner. Both corners run, and the
+# target fails if either does.
+define clock_report
+	@cd $(LAYOUT_DIR) && status=0; for corner in slow fast; do \
+		RUN_DIR=$(abspath $(LAYOUT_DIR)) PNR_THREADS=$(PNR_THREADS) FLOW_SDC=$(abspath $(SYNTH_DIR))/kumasi_tsq.sdc \
+		CLOCK_STAGE=$(1) CLOCK_CORNER=$$corner \
+		$(PNR) -exit -no_init -threads $(PNR_THREADS) $(CURDIR)/scripts/clock_report.tcl > clock_report_$$corner.log 2>&1 \
+		|| status=1; grep -E '^(clock report|FIGURE|PASS|FAIL)' clock_report_$$corner.log; done; exit $$status
+endef
+
+# Simulator command line for the project's own checks, which add --top, the sources and plusargs.
+# It is exported so that the check scripts and their tests find it.
+SIM_RUN := $(SIMULATOR) sim --threads $(OTHER_THREADS) --build-threads $(OTHER_THREADS)
+export SIM_RUN
+
+# Switching activity of one window: {file} is the SAIF written, {scope} the instance and {from_ps}
+# the start; the run ends the window.
+SIM_ACTIVITY := --activity {file} --activity-scope {scope} --activity-from {from_ps}
+export SIM_ACTIVITY
+
+# Layout tool session for the window power script. Two sessions run side by side.
+POWER_RUN := $(PNR) -exit -no_init -threads 2
+export POWER_RUN
