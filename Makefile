@@ -50,10 +50,77 @@ $(LAYOUT_DIR)/place_timing.rpt: $(LAYOUT_DIR)/place.odb flow/report_place.tcl
 	$(call layout_stage,report_place)
 	@cat $@
 
+$(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/place.odb flow/cts.tcl flow/corners.tcl $(CONSTRAINTS)
+	$(call layout_stage,cts)
+	@cat $(LAYOUT_DIR)/cts_timing.rpt
+
+$(LAYOUT_DIR)/route.odb: $(LAYOUT_DIR)/cts.odb flow/route.tcl
+	$(call layout_stage,route)
+	@cat $(LAYOUT_DIR)/route_timing.rpt
+
+# The ECO stage repairs what extracted parasitics still show. ECO_SPEF_DIR may name a folder of
+# sign-off parasitics of this layout (SS.spef, FF.spef) to repair against instead.
+$(LAYOUT_DIR)/eco.odb: export ECO_SPEF_DIR := $(ECO_SPEF_DIR)
+$(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/route.odb flow/eco.tcl
+	$(call layout_stage,eco)
+	@cat $(LAYOUT_DIR)/eco_timing.rpt
+
+$(LAYOUT_DIR)/finish.odb: $(LAYOUT_DIR)/eco.odb flow/finish.tcl
+	$(call layout_stage,finish)
+
 floorplan: $(LAYOUT_DIR)/pdn.odb
 
 place: $(LAYOUT_DIR)/place_timing.rpt synth
 	ln -sfn $(RUN)/layout $(BUILD_DIR)/layout
+
+cts: $(LAYOUT_DIR)/cts.odb
+	ln -sfn $(RUN)/layout $(BUILD_DIR)/layout
+
+route: $(LAYOUT_DIR)/route.odb
+	ln -sfn $(RUN)/layout $(BUILD_DIR)/layout
+
+# The finished layout, where sign-off reads it: DEF, netlist and GDS. build/final points at the
+# latest run's final folder.
+FINAL_DIR := $(RUN_DIR)/final
+$(FINAL_DIR)/kumasi_tsq.def: $(LAYOUT_DIR)/finish.odb
+	@mkdir -p $(FINAL_DIR)
+	cp $(LAYOUT_DIR)/finish.def $@
+	cp $(LAYOUT_DIR)/finish.v $(FINAL_DIR)/kumasi_tsq.v
+
+$(FINAL_DIR)/kumasi_tsq.gds: $(FINAL_DIR)/kumasi_tsq.def flow/gds.py
+	@echo "gds: $@"
+	@/usr/bin/time -f 'gds: %e s, %M KB' -o $(FINAL_DIR)/gds.time \
+		$(PYTHON_EXE) flow/gds.py --def $< --platform $(PLATFORM_DIR) --out $@ > $(FINAL_DIR)/gds.log 2>&1 \
+		|| { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
+	@cat $(FINAL_DIR)/gds.time
+	@tail -3 $(FINAL_DIR)/gds.log
+
+final: $(FINAL_DIR)/kumasi_tsq.gds
+	ln -sfn $(RUN)/layout $(BUILD_DIR)/layout
+	ln -sfn $(RUN)/final $(BUILD_DIR)/final
+
+# Hand-off views of the finished layout: LEF, Liberty at each corner, netlist, SPEF and SDC
+VIEWS_DIR := $(RUN_DIR)/views
+$(VIEWS_DIR)/kumasi_tsq.lef: $(LAYOUT_DIR)/finish.odb flow/views.tcl flow/corners.tcl $(CONSTRAINTS)
+	@mkdir -p $(VIEWS_DIR)
+	$(call layout_view,abstract)
+	$(call layout_view,slow)
+	$(call layout_view,typical)
+	$(call layout_view,fast)
+
+views: $(VIEWS_DIR)/kumasi_tsq.lef
+
+# A small picture of the finished layout
+picture: $(FINAL_DIR)/kumasi_tsq.png
+
+$(FINAL_DIR)/kumasi_tsq.png: $(FINAL_DIR)/kumasi_tsq.def flow/picture.tcl
+	cd $(FINAL_DIR) && QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) \
+		openroad -no_init -exit $(CURDIR)/flow/picture.tcl > picture.log 2>&1 || { tail -20 picture.log; exit 1; }
+
+# Insertion delay and skew of every tree and crossing, at SS and FF, in both modes
+CLOCK_STAGE ?= finish
+clock-report: $(LAYOUT_DIR)/$(CLOCK_STAGE).odb scripts/clock_report.tcl
+	$(call clock_report,$(CLOCK_STAGE))
 
 # Floorplan and scan targets, on the placed design and the layout settings
 check-floorplan: $(LAYOUT_DIR)/place.odb
@@ -79,3 +146,35 @@ own-test:
 
 # Other parts of the flow
 -include model/model.mk
+
+# Own checks, on the routed netlist once it exists and on the latest placement until then
+OWN_DIR := $(BUILD_DIR)/own
+CHECK_NETLIST := $(firstword $(wildcard $(BUILD_DIR)/final/kumasi_tsq.v) $(BUILD_DIR)/layout/place.v)
+CHECK_DEF := $(firstword $(wildcard $(BUILD_DIR)/final/kumasi_tsq.def) $(BUILD_DIR)/layout/place.def)
+CHECK_SPEF := $(wildcard $(BUILD_DIR)/final/kumasi_tsq.spef)
+OWN_CHECKS := scan-shift reset-x idle-power vt-share
+
+.PHONY: $(OWN_CHECKS) own-checks
+
+scan-shift:
+	python3 scripts/scan_shift.py --netlist $(CHECK_NETLIST) --out-dir $(OWN_DIR)/scan
+
+reset-x:
+	python3 scripts/reset_x.py --netlist $(CHECK_NETLIST) --out-dir $(OWN_DIR)/reset
+
+idle-power:
+	python3 scripts/idle_power.py --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) \
+		$(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --out-dir $(OWN_DIR)/power
+
+vt-share:
+	python3 scripts/vt_share.py $(CHECK_NETLIST)
+
+# Run every own check, then fail if any of them failed
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+		echo "own-checks: $$check on $(CHECK_NETLIST)"; \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: FAIL$$failed"; exit 1; fi; \
+	echo "own-checks: PASS"

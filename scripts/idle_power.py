@@ -1,0 +1,252 @@
+#!/usr/bin/env python3
+"""Standard-cell power of the workload's idle and sustained windows"""
+import argparse
+import os
+import re
+import shlex
+import subprocess
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import cell_models
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+FIGURE = re.compile(r"^FIGURE (\S+) (-?\d+)")
+FIELD = re.compile(r"\((T0|T1|TX|TC|IG) (\d+)\)")
+TIME_UNITS = {"s": 1.0, "ms": 1e-3, "us": 1e-6, "ns": 1e-9, "ps": 1e-12, "fs": 1e-15}
+WINDOWS = ("sustained", "idle")
+
+
+def bench_sources(netlist, models):
+    return [models, netlist,
+            *sorted(os.path.join(ROOT, "models", name) for name in os.listdir(os.path.join(ROOT, "models"))),
+            os.path.join(ROOT, "rtl/tsq_pkg.sv"), os.path.join(ROOT, "tb/tsq_tb_ref.sv"),
+            os.path.join(ROOT, "tb/tsq_tb.sv"), os.path.join(ROOT, "tests/power/power_bind.sv")]
+
+
+def simulate(simulator, sources, log_path, extra):
+    """Run the workload in the simulator from the project root; return its figures and verdict"""
+    command = shlex.split(simulator) + ["--top", "tsq_tb", *sources, "+test=workload", *extra]
+    with open(log_path, "w") as log:
+        result = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
+    figures = {}
+    verdict = None
+    with open(log_path) as log:
+        for line in log:
+            if match := FIGURE.match(line):
+                figures[match.group(1)] = int(match.group(2))
+            if "BENCH PASS" in line or "BENCH FAIL" in line or line.startswith("power_window: window ends"):
+                verdict = line.strip()
+    return result.returncode, figures, verdict
+
+
+def saif_rows(path, scope):
+    """Nets of the scope instance in a SAIF file, as (name, transitions per second, duty, unknown)"""
+    duration = None
+    unit = 1e-12
+    depth_names = []
+    rows = []
+    inside = False
+    with open(path) as saif:
+        for line in saif:
+            text = line.strip()
+            if text.startswith("(TIMESCALE"):
+                match = re.match(r"\(TIMESCALE\s+(\d+)\s*(\w+)\)", text)
+                unit = int(match.group(1)) * TIME_UNITS[match.group(2)]
+            elif text.startswith("(DURATION"):
+                duration = int(text.split()[1].rstrip(")"))
+            elif text.startswith("(INSTANCE"):
+                depth_names.append(text.split()[1])
+                if inside:
+                    break
+            elif text == "(NET" and depth_names == scope:
+                inside = True
+            elif inside and text.startswith(")"):
+                break
+            elif inside:
+                name = text[1:].split()[0]
+                fields = dict((key, int(value)) for key, value in FIELD.findall(text))
+                rows.append((name, fields.get("TC", 0), fields.get("T0", 0), fields.get("T1", 0), fields.get("TX", 0)))
+    if duration is None or not rows:
+        raise ValueError(f"{path} has no duration or no nets under {'/'.join(scope)}")
+    seconds = duration * unit
+    table = []
+    for name, toggles, low, high, unknown in rows:
+        duty = high / (low + high) if low + high else 0.5
+        table.append((name, toggles / seconds, duty, unknown == duration))
+    return seconds, table
+
+
+def window_power(engine, env, log_path):
+    """Run the power script on one window; return the group totals in watts and the annotation counts"""
+    command = shlex.split(engine) + [os.path.join(ROOT, "scripts/idle_power.tcl")]
+    log = open(log_path, "w")
+    process = subprocess.Popen(command, cwd=os.path.dirname(log_path), stdout=log, stderr=subprocess.STDOUT,
+                               env={**os.environ, **env})
+    return process, log
+
+
+def read_power_log(log_path):
+    """Group totals in watts, annotated instance pins and unannotated instance pins"""
+    groups = {}
+    annotated = 0
+    unannotated = 0
+    listing = False
+    with open(log_path) as log:
+        for line in log:
+            fields = line.split()
+            if line.startswith("Unannotated pins"):
+                listing = True
+            elif listing and len(fields) == 1 and line.startswith(" "):
+                # Count instance pins alone. Top-level ports carry no cell power, and only pins have a divider.
+                unannotated += "/" in fields[0]
+            elif len(fields) >= 5 and fields[0] in ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total"):
+                groups[fields[0]] = float(fields[4])
+                listing = False
+            elif len(fields) == 2 and fields[1].isdigit() and re.fullmatch(r"[a-z_]+", fields[0]):
+                if fields[0] != "unannotated":
+                    annotated += int(fields[1])
+    return groups, annotated, unannotated
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True, help="placed or routed netlist")
+    parser.add_argument("--def", dest="def_file", help="its layout; without one, wires are not counted")
+    parser.add_argument("--spef", help="extracted parasitics of the routed layout")
+    parser.add_argument("--sdc", default=os.path.join(ROOT, "constraints/kumasi_tsq_func.sdc"))
+    parser.add_argument("--top", default="kumasi_tsq")
+    parser.add_argument("--sustained-saif", help="activity of the sustained window, instead of simulating")
+    parser.add_argument("--idle-saif", help="activity of the idle window, instead of simulating")
+    parser.add_argument("--scope", default="tsq_tb.dut")
+    parser.add_argument("--out-dir", default=os.path.join(ROOT, "build/own/power"))
+    parser.add_argument("--simulator", default=os.environ.get("SIM_RUN"))
+    parser.add_argument("--activity-options", default=os.environ.get("SIM_ACTIVITY"))
+    parser.add_argument("--engine", default=os.environ.get("POWER_RUN"),
+                        help="command that runs an OpenROAD Tcl script")
+    parser.add_argument("--max-ratio-pct", type=float, default=15.0)
+    parser.add_argument("--min-annotated-pct", type=float, default=95.0)
+    args = parser.parse_args()
+
+    # Check the inputs
+    for label, path in (("netlist", args.netlist), ("DEF", args.def_file), ("SPEF", args.spef), ("SDC", args.sdc),
+                        ("sustained SAIF", args.sustained_saif), ("idle SAIF", args.idle_saif)):
+        if path and not os.path.isfile(path):
+            print(f"idle_power: FAIL no {label} at {path}")
+            return 1
+    if not args.engine:
+        print("idle_power: FAIL no power engine command (POWER_RUN is set in tools/tools.mk)")
+        return 1
+    out_dir = os.path.abspath(args.out_dir)
+    os.makedirs(out_dir, exist_ok=True)
+    netlist = os.path.abspath(args.netlist)
+    saifs = {"sustained": args.sustained_saif, "idle": args.idle_saif}
+    lengths = {}
+
+    # Simulate the netlist through the workload, then once more for each window
+    if not all(saifs.values()):
+        if not args.simulator or not args.activity_options:
+            print("idle_power: FAIL no simulator command (SIM_RUN and SIM_ACTIVITY are set in tools/tools.mk)")
+            return 1
+        models = os.path.join(out_dir, "cells.v")
+        try:
+            cell_models.write_models([netlist], [os.path.join(ROOT, "models/asap7_cells.v")], models)
+        except (LookupError, ValueError) as error:
+            print(f"idle_power: FAIL {error}")
+            return 1
+        sources = bench_sources(netlist, models)
+        log_path = os.path.join(out_dir, "workload.log")
+        print(f"idle_power: simulating the workload on {netlist}, log in {log_path}")
+        print("idle_power: note: the bench sees scan_out held at 0, because the stitched chains drive it")
+        code, figures, verdict = simulate(args.simulator, sources, log_path, [])
+        print(f"idle_power: workload: {verdict}")
+        names = ("sustained_start_ns", "sustained_end_ns", "idle_start_ns", "idle_end_ns")
+        if code != 0 or verdict != "BENCH PASS" or any(name not in figures for name in names):
+            print(f"idle_power: FAIL the workload did not pass on the netlist (exit {code})")
+            return 1
+        for name in names:
+            print(f"idle_power: {name} {figures[name]}")
+        for window in WINDOWS:
+            start, end = figures[f"{window}_start_ns"], figures[f"{window}_end_ns"]
+            lengths[window] = end - start
+            saifs[window] = os.path.join(out_dir, f"{window}.saif")
+            options = args.activity_options.format(file=saifs[window], scope=args.scope, from_ps=start * 1000)
+            log_path = os.path.join(out_dir, f"{window}.log")
+            print(f"idle_power: simulating the {window} window, {start} ns to {end} ns")
+            code, _, verdict = simulate(args.simulator, sources, log_path,
+                                        [f"+power_stop_ns={end}", *shlex.split(options)])
+            if code != 0 or verdict is None or not verdict.startswith("power_window"):
+                print(f"idle_power: FAIL the {window} window run ended with {verdict} (exit {code})")
+                return 1
+
+    # Turn each window's SAIF into a table of net activity
+    tables = {}
+    for window in WINDOWS:
+        try:
+            seconds, table = saif_rows(saifs[window], args.scope.split("."))
+        except (ValueError, KeyError, AttributeError) as error:
+            print(f"idle_power: FAIL {error}")
+            return 1
+        if window in lengths and abs(seconds * 1e9 - lengths[window]) > 2:
+            print(f"idle_power: FAIL the {window} activity covers {seconds * 1e9:.0f} ns of a {lengths[window]} ns window")
+            return 1
+        tables[window] = os.path.join(out_dir, f"{window}_activity.txt")
+        unknown = sum(1 for row in table if row[3])
+        mean = sum(row[1] for row in table) / len(table) * 1e-6
+        print(f"idle_power: {window}: {len(table)} nets over {seconds * 1e9:.0f} ns, "
+              f"{mean:.1f} transitions per us on average, {unknown} unknown throughout")
+        with open(tables[window], "w") as rows:
+            for name, density, duty, _ in table:
+                rows.write(f"{{{name}}} {density:.6g} {duty:.6g}\n")
+
+    # Compute the power of both windows side by side
+    layout = {"POWER_DEF": os.path.abspath(args.def_file)} if args.def_file else \
+        {"POWER_NETLIST": netlist, "POWER_TOP": args.top}
+    if args.spef:
+        layout["POWER_SPEF"] = os.path.abspath(args.spef)
+    if args.spef:
+        print(f"idle_power: parasitics from {args.spef}")
+    else:
+        print("idle_power: parasitics estimated from placement" if args.def_file else "idle_power: no wires counted")
+    runs = {}
+    for window in WINDOWS:
+        env = {**layout, "POWER_SDC": os.path.abspath(args.sdc), "POWER_ACTIVITY": tables[window]}
+        log_path = os.path.join(out_dir, f"{window}_power.log")
+        print(f"idle_power: computing {window} power, log in {log_path}")
+        runs[window] = (*window_power(args.engine, env, log_path), log_path)
+    power = {}
+    failures = []
+    for window, (process, log, log_path) in runs.items():
+        code = process.wait()
+        log.close()
+        groups, annotated, unannotated = read_power_log(log_path)
+        if code != 0 or "Total" not in groups:
+            failures.append(f"the {window} power run failed (exit {code})")
+            continue
+        cells = groups["Total"] - groups.get("Macro", 0.0) - groups.get("Pad", 0.0)
+        power[window] = cells * 1e3
+        share = 100.0 * annotated / max(annotated + unannotated, 1)
+        print(f"idle_power: {window}: cells {cells * 1e3:.3f} mW (sequential {groups['Sequential'] * 1e3:.3f}, "
+              f"combinational {groups['Combinational'] * 1e3:.3f}, clock {groups['Clock'] * 1e3:.3f}), "
+              f"macros {groups.get('Macro', 0.0) * 1e3:.3f} mW left out")
+        print(f"FIGURE {window}_annotated_pct {share:.1f}")
+        if share < args.min_annotated_pct:
+            failures.append(f"{window}: {share:.1f}% of pins annotated, below {args.min_annotated_pct}%")
+    if len(power) == len(WINDOWS):
+        ratio = 100.0 * power["idle"] / power["sustained"] if power["sustained"] > 0 else float("inf")
+        print(f"FIGURE idle_power_mw {power['idle']:.3f}")
+        print(f"FIGURE sustained_power_mw {power['sustained']:.3f}")
+        print(f"FIGURE idle_ratio_pct {ratio:.1f}")
+        if ratio > args.max_ratio_pct:
+            failures.append(f"idle power is {ratio:.1f}% of sustained, above {args.max_ratio_pct}%")
+
+    for failure in failures:
+        print(f"idle_power: FAIL {failure}")
+    if failures:
+        return 1
+    print(f"idle_power: PASS idle power within {args.max_ratio_pct}% of sustained")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
