@@ -4,6 +4,7 @@
   "rtl/tsq_pkg.sv",
   "rtl/tsq_clock_gate.sv",
   "rtl/tsq_clock_out.sv",
+  "rtl/tsq_scan_out.sv",
   "rtl/tsq_clock_mux.sv",
   "rtl/tsq_clock_delay.sv",
   "rtl/tsq_sync2.sv",

@@ -87,8 +87,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 set pairs [lsort -integer -index 2 $pairs]
 
-# Stitch each chain from its scan input to its scan output. The scan output was tied low in the
-# RTL until now, so its tie cell goes.
+# Stitch each chain from its scan input to the gate in front of its scan output. The gate's chain
+# input was tied low in the RTL until now, so its tie cell goes.
 foreach pair $pairs order $chains {
     lassign $pair scan_in scan_out
     set net [$scan_in getNet]
@@ -104,18 +104,35 @@ foreach pair $pairs order $chains {
             [$flop findITerm QN] connect $net
         }
     }
-    set tied [$scan_out getNet]
-    foreach iterm [$tied getITerms] {
-        set tie [$iterm getInst]
-        if {![string match TIELO* [[$tie getMaster] getName]]} {
-            error "[$scan_out getName] is driven by [$tie getName], not by a tie cell"
+    set gate ""
+    foreach iterm [[$scan_out getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match AND2* [[[$iterm getInst] getMaster] getName]]} {
+            set gate [$iterm getInst]
         }
-        odb::dbInst_destroy $tie
     }
-    $scan_out disconnect
-    odb::dbNet_destroy $tied
-    $scan_out connect $net
-    puts "flow: chain [$scan_in getName] to [$scan_out getName], [llength $order] flops"
+    if {$gate eq ""} {
+        error "[$scan_out getName] is not driven by its scan output gate"
+    }
+    set chain_end [$gate findITerm A]
+    set tied [$chain_end getNet]
+    set ties {}
+    foreach iterm [$tied getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend ties [$iterm getInst]
+        }
+    }
+    if {[llength $ties] != 1 || ![string match TIELO* [[[lindex $ties 0] getMaster] getName]]} {
+        error "[$gate getName] chain input is not tied low by one tie cell"
+    }
+    $chain_end disconnect
+    $chain_end connect $net
+
+    # Remove the tie cell when the gate was its only load
+    if {[llength [$tied getITerms]] == 1 && [llength [$tied getBTerms]] == 0} {
+        odb::dbInst_destroy [lindex $ties 0]
+        odb::dbNet_destroy $tied
+    }
+    puts "flow: chain [$scan_in getName] to [$scan_out getName] through [$gate getName], [llength $order] flops"
 }
 
 # Buffer the ports, and repair slew, load and fanout. The nets of ports under case analysis are

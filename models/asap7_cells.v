@@ -87,3 +87,16 @@ module BUFx4f_ASAP7_75t_SL (
 
   assign Y = A;
 endmodule
+
+// scan output gate
+module AND2x2_ASAP7_75t_R (
+  Y,
+  A,
+  B
+);
+  output Y;
+  input A;
+  input B;
+
+  assign Y = A & B;
+endmodule

@@ -35,8 +35,15 @@ module kumasi_tsq #(
   output logic [15:0]          ring_out_data
 );
 
-  // tie off the scan outputs until the chains are stitched
-  assign scan_out = '0;
+  // Hold the scan outputs low outside scan shift. The chain ends are stitched to these gates after
+  // placement, so in functional mode the ports stay quiet instead of following the last flop.
+  for (genvar chain = 0; chain < 8; chain++) begin : g_scan_out
+    tsq_scan_out u_gate (
+      .chain_end (1'b0),
+      .scan_en   (scan_en),
+      .scan_out  (scan_out[chain])
+    );
+  end
 
   // make clocks, phase and resets
   logic       core_clk;

@@ -362,6 +362,9 @@ def check_chains(layout, settings):
                 found.append((instance, pin))
             elif re.match(r"(BUF|INV|HB)", master) and pin == "A":
                 found += loads(layout.net_of.get((instance, "Y")))
+            elif master.startswith("AND2") and pin == "A":
+                # the scan output gate, open while scan_en is high
+                found += loads(layout.net_of.get((instance, "Y")))
             elif pin not in ("Y", "QN", "Q"):
                 found.append((instance, pin))
         return found

@@ -102,7 +102,11 @@ def trace_chain(netlist, cells, chain):
                 if is_scan_flop(master) and pin == "SI":
                     found.append(("flop", name, parity))
                     continue
-                inversion = pass_through(master, cells)
+                # pass the scan output gate, which is open while scan_en is high
+                if master.startswith("AND2") and pin == "A":
+                    inversion = 0
+                else:
+                    inversion = pass_through(master, cells)
                 if inversion is None:
                     continue
                 output = [p for p in pins if cells[master]["pins"].get(p, {}).get("direction") == "output"]
