@@ -20,6 +20,21 @@ set_io_pin_constraint -pin_names [ports_named $west_pins] -region left:$span
 set span [format "%.3f-%.3f" [expr {$middle - $east_pin_span / 2}] [expr {$middle + $east_pin_span / 2}]]
 set_io_pin_constraint -pin_names [ports_named $east_pins] -region right:$span
 
+# Keep each bus in bit order from south to north, so that the neighbours can route straight to it.
+# The forwarded link clock sits between the response and request buses.
+proc bus_bits {name width} {
+    set bits {}
+    for {set bit 0} {$bit < $width} {incr bit} {
+        lappend bits "$name\[$bit\]"
+    }
+    return $bits
+}
+set east_order [concat [bus_bits lnk_rx_word 128] lnk_rx_valid clk_link_out lnk_tx_valid [bus_bits lnk_tx_word 384]]
+set_io_pin_constraint -group -order -pin_names $east_order
+set west_order [concat [bus_bits pkt_res_data 224] pkt_res_valid pkt_res_ready pkt_desc_ready pkt_desc_valid \
+    [bus_bits pkt_desc_profile 6] [bus_bits pkt_desc_id 24] [bus_bits pkt_desc_fields 512]]
+set_io_pin_constraint -group -order -pin_names $west_order
+
 # Put the ring on the north edge, and the clock, resets, divider sync and test pins on the south
 set_io_pin_constraint -pin_names [ports_named $north_pins] -region top:*
 set_io_pin_constraint -pin_names [ports_named $south_pins] -region bottom:*

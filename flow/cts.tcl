@@ -1,0 +1,361 @@
+# Kumasi-TSQ clock trees
+
+source [file join [file dirname [info script]] corners.tcl]
+open_scenes place 0
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc plain_name {object} {
+    string map {\\/ /} [$object getName]
+}
+
+proc centre_of {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+proc microns {point {offset 0.0}} {
+    global dbu
+    list [expr {double([lindex $point 0]) / $dbu + $offset}] [expr {double([lindex $point 1]) / $dbu}]
+}
+
+# Restore the divider flops that placement resized
+foreach {name master} $clock_root_masters {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "clock root cell $name is missing"
+    }
+    if {[[$inst getMaster] getName] ne $master} {
+        puts "flow: $name restored from [[$inst getMaster] getName] to $master"
+        $inst swapMaster [$db findMaster $master]
+    }
+}
+
+# Find the root cells, the clock gates and the SRAMs
+set root_cells {}
+set gates {}
+set macros {}
+foreach inst [$block getInsts] {
+    set name [plain_name $inst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        lappend macros $inst
+    } elseif {[string match $clock_gate_master [$master getName]]} {
+        lappend gates $inst
+    } else {
+        foreach pattern $clock_root_cells {
+            if {[string match $pattern $name]} {
+                lappend root_cells $inst
+                break
+            }
+        }
+    }
+}
+foreach inst [concat $root_cells $gates] {
+    if {![string match *_SL [[$inst getMaster] getName]]} {
+        error "clock cell [plain_name $inst] is a [[$inst getMaster] getName], not an SLVT cell"
+    }
+}
+puts "flow: [llength $root_cells] root cells, [llength $gates] clock gates, [llength $macros] SRAMs"
+
+# Move the root to the die centre and the gates onto a ring around it, then legalize and hold them
+set die [$block getDieArea]
+set centre [list [expr {([$die xMin] + [$die xMax]) / 2}] [expr {([$die yMin] + [$die yMax]) / 2}]]
+foreach inst $root_cells {
+    $inst setLocation {*}$centre
+}
+set radius [expr {int($clock_gate_radius * $dbu)}]
+foreach inst $gates index [lsearch -all $gates *] {
+    set angle [expr {2 * acos(-1) * $index / [llength $gates]}]
+    $inst setLocation [expr {[lindex $centre 0] + int($radius * cos($angle))}] \
+        [expr {[lindex $centre 1] + int($radius * sin($angle))}]
+}
+detailed_placement
+foreach inst [concat $root_cells $gates] {
+    $inst setPlacementStatus FIRM
+}
+puts [format "flow: clock root at %.2f %.2f" {*}[microns $centre]]
+
+# Buffer a clock port's net in a straight line to the centre of its loads
+proc build_trunk {port} {
+    global block dbu trunk_buffer trunk_spacing
+    set net [[$block findBTerm $port] getNet]
+    lassign [[$block findBTerm $port] getFirstPinLocation] found pin_x pin_y
+    set sum_x 0
+    set sum_y 0
+    set loads [$net getITerms]
+    foreach iterm $loads {
+        lassign [centre_of [$iterm getInst]] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set load_x [expr {$sum_x / [llength $loads]}]
+    set load_y [expr {$sum_y / [llength $loads]}]
+    set length [expr {(abs($load_x - $pin_x) + abs($load_y - $pin_y)) / double($dbu)}]
+    set stages [expr {max(1, int(round($length / $trunk_spacing)))}]
+    set buffers {}
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set share [expr {double($stage) / $stages}]
+        set location [microns [list [expr {$pin_x + $share * ($load_x - $pin_x)}] [expr {$pin_y + $share * ($load_y - $pin_y)}]]]
+        set buffer [insert_buffer -net [$net getName] -buffer_cell $trunk_buffer -location $location \
+            -buffer_name ${port}_trunk -net_name ${port}_trunk]
+        set inst [$block findInst [get_full_name $buffer]]
+        set net [output_net $inst]
+        lappend buffers $inst
+    }
+    puts [format "flow: %s trunk of %.1f um in %d stages" $port $length $stages]
+    return $buffers
+}
+
+# Build the trunks from the clock pins on the south and north edges
+set clock_cells [concat $clock_buffers $clock_root_buffer $clock_delay_buffer $trunk_buffer]
+unset_dont_use $clock_cells
+set added_cells [concat [build_trunk clk_core] [build_trunk clk_ring]]
+
+# Give each mux a strong root buffer beside it, so that the mux drives one input whatever hangs on
+# its root. The four muxes then keep the same load, and the roots stay matched in both modes.
+foreach {domain name} $clock_muxes {
+    set mux($domain) [$block findInst $name]
+    set buffer [insert_buffer -net [[output_net $mux($domain)] getName] -buffer_cell $clock_root_buffer \
+        -location [microns [centre_of $mux($domain)] 1.0] -buffer_name ${domain}_root -net_name ${domain}_root]
+    set inst [$block findInst [get_full_name $buffer]]
+    set root_net($domain) [output_net $inst]
+    lappend added_cells $inst
+}
+detailed_placement
+foreach inst $added_cells {
+    $inst setPlacementStatus FIRM
+}
+
+# Take the gates off the root nets, so that the builder makes trees of registers alone. The gates
+# go back onto the root nets after, at the top of their trees.
+set heads {}
+foreach inst $gates {
+    set iterm [$inst findITerm CLK]
+    dict set heads $inst [$iterm getNet]
+    $iterm disconnect
+}
+
+# Give the SRAMs of each root or gated net a buffer and a net of their own, hung on that net like a
+# gate. The builder would put them on one macro tree that runs early, and hold repair would pay for it.
+set sram_buffers {}
+set sram_nets {}
+foreach inst $macros {
+    set iterm [$inst findITerm clk]
+    dict lappend srams_on [$iterm getNet] $iterm
+}
+dict for {net iterms} $srams_on {
+    set name sram_clock_[llength $sram_buffers]
+    set buffer [odb::dbInst_create $block [$db findMaster $clock_root_buffer] ${name}_buffer]
+    set sram_net [odb::dbNet_create $block $name]
+    $sram_net setSigType CLOCK
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $sram_net
+    }
+    [$buffer findITerm Y] connect $sram_net
+    $buffer setLocation {*}[centre_of [[$net getFirstOutput] getInst]]
+    $buffer setPlacementStatus PLACED
+    dict set heads $buffer $net
+    lappend sram_buffers $buffer
+    lappend sram_nets $name
+}
+detailed_placement
+
+# Build a tree on every root net, every gated net and every SRAM net
+set_wire_rc -clock -layer $clock_wire_layer
+set tree_nets {}
+foreach {domain name} $clock_muxes {
+    lappend tree_nets [$root_net($domain) getName]
+}
+foreach inst $gates {
+    lappend tree_nets [[output_net $inst] getName]
+}
+lappend tree_nets {*}$sram_nets
+clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -max_skew $clock_max_skew -max_slew $clock_max_slew
+report_cts
+
+# Put the gates and the SRAM buffers back at the top of their roots
+dict for {inst net} $heads {
+    [$inst findITerm [expr {$inst in $gates ? "CLK" : "A"}]] connect $net
+}
+
+# The sinks of a clock net, through the buffers of its tree
+proc tree_sinks {net} {
+    global root_cells
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]] && $inst ni $root_cells} {
+            set next [output_net $inst]
+            if {$next ne "NULL"} {
+                lappend sinks {*}[tree_sinks $next]
+            }
+        } else {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+# Clock arrival at a pin at SS, midway between early and late, in ps
+proc arrival {iterm} {
+    set pin [sta::db_to_sta_pin $iterm]
+    with_output_to_variable text { report_arrival -scene func_slow -digits 3 $pin }
+    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no rising clock arrival at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2}
+}
+
+# The branches to balance: each root tree without its gates and SRAMs, each gated tree with its
+# gate, and each SRAM tree
+set branches {}
+foreach {domain name} $clock_muxes {
+    lappend branches [list $domain root $mux($domain) $root_net($domain)]
+}
+foreach inst [concat $gates $sram_buffers] {
+    set kind [expr {$inst in $gates ? "gate" : "sram"}]
+    foreach branch $branches {
+        if {[lindex $branch 3] eq [dict get $heads $inst]} {
+            lappend branches [list [lindex $branch 0] $kind $inst [output_net $inst]]
+        }
+    }
+}
+
+# Latency of a branch from its mux output to its registers, or to its SRAMs
+proc branch_latency {branch} {
+    global mux
+    lassign $branch domain kind head net
+    set sinks {}
+    foreach iterm [tree_sinks $net] {
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] == ($kind eq "sram") && ![string match ICG* [$master getName]]} {
+            lappend sinks $iterm
+        }
+    }
+    set total 0.0
+    foreach iterm $sinks {
+        set total [expr {$total + [arrival $iterm]}]
+    }
+    list [expr {$total / [llength $sinks] - [arrival [$mux($domain) findITerm Y]]}] [llength $sinks]
+}
+
+# Delay the early branches with buffers at their heads until every branch lies within the tolerance
+# of the latest. The buffers go between the head and its tree, so the gates and SRAM buffers on a
+# root net keep their place at its top.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set latencies [lmap branch $branches { lindex [branch_latency $branch] 0 }]
+foreach branch $branches latency $latencies {
+    puts [format "flow: %-4s %-4s %-40s %6.1f ps from the mux before balancing" {*}[lrange $branch 0 1] \
+        [plain_name [lindex $branch 2]] $latency]
+}
+
+# Aim every core branch at the latest one. The divided and ring trees aim lower, at the latency
+# that their own limit allows, as long as that keeps them within reach of the core tree.
+foreach branch $branches latency $latencies {
+    dict lappend domain_latencies [lindex $branch 0] $latency
+}
+set core_target [tcl::mathfunc::max {*}[dict get $domain_latencies core]]
+foreach {domain name} $clock_muxes {
+    set own [tcl::mathfunc::max {*}[dict get $domain_latencies $domain]]
+    if {$domain eq "core"} {
+        set target($domain) $core_target
+    } else {
+        set allowed [expr {$divided_latency_target - [arrival [$mux($domain) findITerm Y]]}]
+        set target($domain) [expr {max($own, min($core_target, $allowed))}]
+    }
+    puts [format "flow: %s branches aim at %.1f ps from the mux" $domain $target($domain)]
+}
+for {set round 1} {$round <= $balance_rounds} {incr round} {
+    set added 0
+    foreach branch $branches latency $latencies {
+        lassign $branch domain kind head net
+        if {$latency >= $target($domain) - $balance_tolerance} continue
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && ![dict exists $heads [$iterm getInst]]} {
+                lappend loads [sta::db_to_sta_pin $iterm]
+            }
+        }
+        set steps [expr {max(1, int(($target($domain) - $latency) / $balance_step))}]
+        for {set step 0} {$step < $steps} {incr step} {
+            insert_buffer -load_pins $loads -buffer_cell $clock_delay_buffer \
+                -location [microns [centre_of $head] 1.5] -buffer_name clock_delay -net_name clock_delay
+        }
+        incr added $steps
+    }
+    puts "flow: balance round $round, $added buffers added"
+    if {!$added} break
+    detailed_placement
+    estimate_parasitics -placement
+    set latencies [lmap branch $branches { lindex [branch_latency $branch] 0 }]
+}
+foreach branch $branches {
+    lassign $branch domain kind head net
+    lassign [branch_latency $branch] latency sinks
+    set start [arrival [$mux($domain) findITerm Y]]
+    puts [format "flow: %-4s %-4s %-40s %5d sinks %6.1f ps from the mux, %6.1f ps from the pin" \
+        $domain $kind [plain_name $head] $sinks $latency [expr {$start + $latency}]]
+}
+
+# The buffers of a clock net's tree
+proc tree_cells {net} {
+    global root_cells
+    set cells {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]] && $inst ni $root_cells} {
+            lappend cells $inst
+            set next [output_net $inst]
+            if {$next ne "NULL"} {
+                lappend cells {*}[tree_cells $next]
+            }
+        }
+    }
+    return $cells
+}
+
+# Keep every cell of the clock network as it stands, so that later repair leaves the balance alone
+set network [concat $root_cells $gates $sram_buffers $added_cells]
+foreach branch $branches {
+    lappend network {*}[tree_cells [lindex $branch 3]]
+}
+set_dont_touch [lsort -unique $network]
+set_dont_use $dont_use_cells
+puts "flow: [llength [lsort -unique $network]] cells in the clock network kept as they are"
+
+# Time the ports from the mean arrival of the trees, in both modes
+reread_constraints
+estimate_parasitics -placement
+report_clock_latency > $run_dir/cts_latency.rpt
+
+# Repair slew and load, then setup and hold in both modes at both corners
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $dont_use_cells
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies
+
+save_stage cts
+estimate_parasitics -placement
+report_scenes $run_dir/cts_timing.rpt
