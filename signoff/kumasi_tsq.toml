@@ -3,10 +3,14 @@ include = "signoff/kumasi_tsq.limits.toml"
 design = "design.json"
 patience = 4
 
+# The layout run to judge: make signoff passes its RUN, and -D run=NAME picks another
+[vars]
+run = "release"
+
 [files]
-synth = "build/synth/kumasi_tsq.v"
-def = "build/final/kumasi_tsq.def"
-gds = "build/final/kumasi_tsq.gds"
+synth = "build/$run/synth/kumasi_tsq.v"
+def = "build/$run/final/kumasi_tsq.def"
+gds = "build/$run/final/kumasi_tsq.gds"
 
 # Functional mode
 [[mode]]
