@@ -76,8 +76,10 @@
    "+test=mixed",
    "+test=turnaround",
    "+test=replay",
+   "+test=replay +seed=2",
    "+test=resets",
    "+test=phase",
+   "+test=phase +seed=2",
    "+test=bursts",
    "+test=exhaustion",
    "+test=ring"

@@ -52,3 +52,40 @@ mode = "func"
 workload = "test=workload"
 from_ns = "sustained_start_ns"
 to_ns = "sustained_end_ns"
+
+# Ring handshake: four-phase request and acknowledge through two-flop synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.cmd_req", "u_config.cmd_ack"]
+reason = "four-phase request from the ring node and acknowledge from the core, each through a two-flop synchronizer"
+
+# Command words, held stable while the request is high
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.cmd_opcode", "u_ring_node.cmd_addr", "u_ring_node.cmd_wdata"]
+reason = "the ring node holds the command stable from before it raises the request until the acknowledge; the core loads it on the synchronized rising request"
+
+# Reply words, held stable while the acknowledge is high
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.cmd_status", "u_config.cmd_rdata"]
+reason = "the core holds the status and read data stable from before it raises the acknowledge until the request falls; the ring node loads them on the synchronized acknowledge"
+
+# Reset inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clocks.u_rst_sync.sync_meta"]
+reason = "asynchronous block reset, synchronized once on the core clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_link_n"]
+to = ["u_clocks.u_link_sync.sync_meta"]
+reason = "asynchronous link reset, synchronized on the core clock that also times the link domain's release"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n"]
+to = ["u_clocks.u_ring_sync.sync_meta"]
+reason = "asynchronous ring reset, synchronized on the ring clock"

@@ -130,6 +130,34 @@ module tsq_tb;
   end
 
   // ---------------------------------------------------------------------------
+  // south-edge inputs
+
+  // The runs set the south_ values. Each reaches its pin at the input delay after the next rising
+  // edge of clk_core, 0.4 periods or 500 ps at 1.25 ns, so a core that samples on the wrong edge
+  // sees it a cycle early. The bench models the block by what the rising edge sampled, and counts
+  // the drain and the link reset from a cycle after the change was set.
+  localparam real SOUTH_DELAY = 0.4;
+  logic south_rst_n = 1'b0;
+  logic south_rst_link_n = 1'b0;
+  logic south_div_sync = 1'b0;
+  logic rst_n_sampled = 1'b0;
+  logic rst_link_n_sampled = 1'b0;
+  logic div_sync_sampled = 1'b0;
+
+  always @(posedge clk_core) begin
+    rst_n_sampled = rst_n;
+    rst_link_n_sampled = rst_link_n;
+    div_sync_sampled = div_sync;
+    #(SOUTH_DELAY * period_ns);
+    rst_n = south_rst_n;
+    rst_link_n = south_rst_link_n;
+    div_sync = south_div_sync;
+
+    // scan inputs, which functional mode ignores
+    scan_in = rnd32();
+  end
+
+  // ---------------------------------------------------------------------------
   // run state
 
   string test_name = "workload";
@@ -237,6 +265,28 @@ module tsq_tb;
   int link_low = 0;
   bit status0_expect = 1'b0;
   int sync_pulses = 0;
+  int ph_ahead = 0;
+  int ph_ahead_hold = 0;
+  bit ph_ahead_held = 1'b0;
+  bit link_edge_ahead = 1'b0;
+
+  // phase rule: the cycle after one of phase p with hold cycles left, S high in it or not
+  function automatic void phase_rule(input bit s, input bit in_reset, input int p, input int hold,
+                                     output int next_p, output bit next_held, output int next_hold);
+    next_p = p;
+    next_held = 1'b1;
+    next_hold = 0;
+    if (s && in_reset) begin
+      next_p = 0;
+      next_held = 1'b0;
+    end
+    else if (hold > 0) next_hold = hold - 1;
+    else if (s && p != 3) next_hold = p;
+    else begin
+      next_p = (p + 1) % 4;
+      next_held = 1'b0;
+    end
+  endfunction
 
   // previous samples for the stability checks
   logic prev_ready = 1'b0;
@@ -755,7 +805,7 @@ module tsq_tb;
       return;
     end
     if (r.kind == K_IGNORED) fail("bench: ignored response outside the link reset");
-    if (!rst_n) return;
+    if (!rst_n_sampled) return;
     if (e >= drain_from && e < drain_from + DRAIN_CYCLES + DRAIN_LATE) begin
       if (e >= drain_from + DRAIN_CYCLES - 64) fail("bench: response too close to the end of the drain");
       return;
@@ -952,19 +1002,20 @@ module tsq_tb;
     link_edge_prev = link_edge_next;
     pkt_edge_prev = pkt_edge_next;
     if (link_edge_prev) last_link_edge = cyc;
-    s_now = div_sync;
-    rst_low = rst_n ? 0 : rst_low + 1;
+    s_now = div_sync_sampled;
+    rst_low = rst_n_sampled ? 0 : rst_low + 1;
     if (ph_known) since_sync++;
-    link_low = rst_link_n ? 0 : link_low + 1;
+    link_low = rst_link_n_sampled ? 0 : link_low + 1;
 
     // check the divided clock and the outputs held between edges
     if (checks_on && ph_known) begin
       if (clk_link_out !== (ph == 0 || ph == 2))
         fail($sformatf("clk_link_out is %b in phase %0d", clk_link_out, ph));
-      if (rst_n && !pkt_edge_prev && rst_low == 0 &&
+      if (rst_n_sampled && !pkt_edge_prev && rst_low == 0 &&
           (pkt_desc_ready !== prev_ready || pkt_res_valid !== prev_res_valid || pkt_res_data !== prev_res_data))
         fail("packet outputs changed between packet clock edges");
-      if (rst_n && rst_link_n && !link_edge_prev && (lnk_tx_valid !== prev_tx_valid || lnk_tx_word !== prev_tx_word))
+      if (rst_n_sampled && rst_link_n_sampled && !link_edge_prev &&
+          (lnk_tx_valid !== prev_tx_valid || lnk_tx_word !== prev_tx_word))
         fail("link outputs changed between link clock edges");
       if (scan_out !== 8'h00) fail($sformatf("scan_out is %h in functional mode", scan_out));
       if (rst_low >= RESET_GRACE && since_sync >= RESET_GRACE &&
@@ -978,9 +1029,6 @@ module tsq_tb;
     prev_res_data = pkt_res_data;
     prev_tx_valid = lnk_tx_valid;
     prev_tx_word = lnk_tx_word;
-
-    // drive the scan inputs, which functional mode ignores
-    scan_in = rnd32();
 
     // drive the next response word after a link edge
     if (link_edge_prev) begin
@@ -1008,40 +1056,28 @@ module tsq_tb;
     end
 
     // phase of the next core cycle
-    if (s_now && !rst_n) begin
-      next_ph = 0;
-      next_held = 1'b0;
-      next_hold = 0;
-      ph_known = 1'b1;
-    end
-    else if (ph_hold > 0) begin
-      next_ph = ph;
-      next_held = 1'b1;
-      next_hold = ph_hold - 1;
-    end
-    else if (s_now && ph != 3) begin
-      next_ph = ph;
-      next_held = 1'b1;
-      next_hold = ph;
-      status0_expect = 1'b1;
-    end
-    else begin
-      next_ph = (ph + 1) % 4;
-      next_held = 1'b0;
-      next_hold = 0;
-    end
+    phase_rule(s_now, !rst_n_sampled, ph, ph_hold, next_ph, next_held, next_hold);
+    if (s_now && !rst_n_sampled) ph_known = 1'b1;
+    else if (s_now && ph_hold == 0 && ph != 3) status0_expect = 1'b1;
     ph = next_ph;
     ph_held = next_held;
     ph_hold = next_hold;
     link_edge_next = ph_known && !next_held && (next_ph == 0 || next_ph == 2);
     pkt_edge_next = ph_known && !next_held && next_ph == 0;
 
-    // Release rst_link_n before a link edge. The reset ends at the second edge that samples it high,
-    // and the saved answer is sampled at the edge after that.
-    if (link_release_step > 0 && link_edge_next) begin
+    // phase of the cycle after next, the first that a south-edge input set now reaches
+    phase_rule(div_sync, !rst_n, ph, ph_hold, ph_ahead, ph_ahead_held, ph_ahead_hold);
+    link_edge_ahead = ph_known && !ph_ahead_held && (ph_ahead == 0 || ph_ahead == 2);
+
+    // Release rst_link_n a cycle ahead of a link edge, so that this edge is the first to sample it
+    // high. The reset ends at the next link edge, and the saved answer is sampled at the one after.
+    if (link_release_step == 1 && link_edge_ahead) begin
+      link_release_step = 2;
+      south_rst_link_n = 1'b1;
+    end
+    else if (link_release_step > 1 && link_edge_next) begin
       link_release_step++;
-      if (link_release_step == 2) rst_link_n = 1'b1;
-      if (link_release_step == 4) begin
+      if (link_release_step == 5) begin
         link_release_step = 0;
         link_down = 1'b0;
         for (int t = 0; t < NUM_TAGS; t++)
@@ -1064,7 +1100,7 @@ module tsq_tb;
     end
 
     // PHY samples at the coming link edge; outputs are judged only once a reset has acted
-    if (checks_on && link_edge_next && (rst_n || (rst_low >= RESET_GRACE && since_sync >= RESET_GRACE))) begin
+    if (checks_on && link_edge_next && (rst_n_sampled || (rst_low >= RESET_GRACE && since_sync >= RESET_GRACE))) begin
       if (trace && lnk_tx_valid !== 1'b0)
         $display("[%0d] request type %0d tag %0d generation %0d profile %0d", cyc + 1, lnk_tx_word[383:380],
                  lnk_tx_word[379:372], lnk_tx_word[371:368], lnk_tx_word[367:362]);
@@ -1080,7 +1116,7 @@ module tsq_tb;
     // packet transfers at the coming packet edge
     if (checks_on && pkt_edge_next) begin
       pkt_edges++;
-      if (rst_n && rst_low == 0) begin
+      if (rst_n_sampled && rst_low == 0) begin
         if ($isunknown(pkt_desc_ready) || $isunknown(pkt_res_valid)) fail("packet valid or ready unknown");
         if (res_waiting && (pkt_res_valid !== 1'b1 || pkt_res_data !== res_waiting_data))
           fail("pkt_res_valid or pkt_res_data changed before the transfer");
@@ -1113,7 +1149,7 @@ module tsq_tb;
       else res_waiting = 1'b0;
     end
 
-    if (checks_on && rst_n && !link_down && cyc % TICK_CYCLES == 0) scan_tags();
+    if (checks_on && rst_n_sampled && !link_down && cyc % TICK_CYCLES == 0) scan_tags();
     -> core_step;
   end
 
@@ -1541,12 +1577,13 @@ module tsq_tb;
     src_taken = 1'b0;
   endfunction
 
+  // The pulse is registered in the cycle after next, so it is chosen by that cycle's phase.
   task automatic sync_pulse(input int phase);
-    do @(core_step); while (!(ph == phase && !ph_held && ph_hold == 0));
-    div_sync = 1'b1;
+    do @(core_step); while (!(ph_ahead == phase && !ph_ahead_held && ph_ahead_hold == 0));
+    south_div_sync = 1'b1;
     sync_pulses++;
     @(core_step);
-    div_sync = 1'b0;
+    south_div_sync = 1'b0;
     wait_cycles(8);
   endtask
 
@@ -1610,24 +1647,24 @@ module tsq_tb;
     int start, done, seq, first_entry;
     logic [15:0] addr;
     first_entry = run_entries[0];
-    rst_n = 1'b0;
-    rst_link_n = 1'b0;
+    south_rst_n = 1'b0;
+    south_rst_link_n = 1'b0;
     rst_ring_n = 1'b0;
     wait_cycles(6);
     checks_on = 1'b1;
     reset_model();
-    div_sync = 1'b1;
+    south_div_sync = 1'b1;
     wait_cycles(1);
-    div_sync = 1'b0;
+    south_div_sync = 1'b0;
     repeat (6) @(ring_step);
     ring_checks = 1'b1;
     repeat (2) @(ring_step);
     rst_ring_n = 1'b1;
     repeat (4) @(ring_step);
     @(core_step);
-    rst_link_n = 1'b1;
-    rst_n = 1'b1;
-    drain_from = cyc;
+    south_rst_link_n = 1'b1;
+    south_rst_n = 1'b1;
+    drain_from = cyc + 1;
     drain_wait = 1'b1;
     note("reset released, drain running");
 
@@ -1638,24 +1675,29 @@ module tsq_tb;
     ring_frame(RING_POLL, 4'h1, 16'h0000, 64'h1111_2222_3333_4444, seq);
     ring_idle();
 
-    // pending and busy while the drain holds the command
+    // pending and busy while the drain holds the command; the busy ones end with a read
     ring_poll(status, data, done);
     if (status != RS_ERROR) fail($sformatf("poll with no command: status %0d", status));
     addr = 16'h1000 | (run_profile(0) << 2);
     ring_command(RING_WRITE, addr, entry_rows[2 * first_entry][63:0], RS_ACCEPTED, start);
     ring_poll(status, data, done);
     if (status != RS_PENDING) fail($sformatf("poll during the drain: status %0d, expected pending", status));
-    ring_command(RING_READ, REG_ID, 64'd0, RS_BUSY, start);
+    ring_command(RING_WRITE, addr, ~entry_rows[2 * first_entry][63:0], RS_BUSY, start);
     ring_command(RING_WRITE, REG_CONTROL, 64'd0, RS_BUSY, start);
+    ring_command(RING_READ, REG_ID, 64'd0, RS_BUSY, start);
     ring_poll(status, data, done);
     if (status != RS_PENDING) fail($sformatf("poll after a busy reply: status %0d", status));
     while (drain_wait) @(core_step);
     note($sformatf("drain ended after %0d core cycles", drain_rise));
     ring_finish(RS_DONE, data, done);
+
+    // only the held word is written
+    reg_expect(REG_CONTROL, 64'd1, "CONTROL after a busy write");
     for (int w = 1; w < 3; w++) reg_write(addr | w, entry_rows[2 * first_entry][64 * w +: 64]);
     reg_write(addr | 3, entry_rows[2 * first_entry][255:192]);
     shadow_row[0][run_profile(0)] = entry_rows[2 * first_entry];
     shadow_known[0][run_profile(0)] = 1'b1;
+    check_row(0, run_profile(0));
     write_row(1, run_profile(0), entry_rows[2 * first_entry + 1], 1'b0);
     for (int i = 1; i < run_entries.size(); i++) begin
       write_row(0, run_profile(i), entry_rows[2 * run_entries[i]], 1'b0);
@@ -2079,18 +2121,18 @@ module tsq_tb;
 
   // rst_n low with the div_sync pulse inside, then the release and the drain
   task automatic core_reset(input int hold);
-    rst_n = 1'b0;
+    south_rst_n = 1'b0;
     wait_cycles(RESET_GRACE);
     late_answers();
     reset_model();
     for (int i = 0; i < rsp_q.size(); i++) rsp_q[i].epoch = -1;
     wait_cycles(4);
-    div_sync = 1'b1;
+    south_div_sync = 1'b1;
     wait_cycles(1);
-    div_sync = 1'b0;
+    south_div_sync = 1'b0;
     wait_cycles(hold);
-    rst_n = 1'b1;
-    drain_from = cyc;
+    south_rst_n = 1'b1;
+    drain_from = cyc + 1;
     drain_wait = 1'b1;
   endtask
 
@@ -2128,8 +2170,8 @@ module tsq_tb;
     rx_hold = 1'b1;
     wait_cycles(12);
     link_down = 1'b1;
-    link_down_from = cyc;
-    rst_link_n = 1'b0;
+    link_down_from = cyc + 1;
+    south_rst_link_n = 1'b0;
     wait_cycles(RESET_GRACE);
     link_release_tag = -1;
     for (int i = 0; i < rsp_q.size(); i++)
@@ -2170,7 +2212,8 @@ module tsq_tb;
     ring_frame(RING_WRITE, 4'h0, REG_DRAIN_LIMIT, 64'd77, seq);
     while (!ring_word2_sent) @(core_step);
 
-    // rst_n stays low while other frames pass the node and a second command is refused
+    // Other frames pass the node and further commands are refused while rst_n stays low. The last
+    // one refused is a read, which must not turn the held write into a read.
     fork
       core_reset(1200);
       begin
@@ -2178,9 +2221,12 @@ module tsq_tb;
         if (rep_status[seq] != RS_ACCEPTED) fail("ring command during rst_n not accepted");
         ring_frame(RING_WRITE, 4'h2, REG_CONTROL, 64'd0, seq);
         ring_idle();
+        ring_command(RING_WRITE, REG_DRAIN_LIMIT, 64'd99, RS_BUSY, start);
         ring_command(RING_WRITE, REG_TIMEOUT, 64'd9, RS_BUSY, start);
+        ring_command(RING_READ, REG_ID, 64'd0, RS_BUSY, start);
         ring_poll(status, data, done);
         if (status != RS_PENDING) fail($sformatf("poll during rst_n: status %0d", status));
+        if (south_rst_n) fail("bench: busy commands not all inside rst_n");
       end
     join
     src_left = 0;
