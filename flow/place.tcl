@@ -104,8 +104,15 @@ foreach pair $pairs order $chains {
             [$flop findITerm QN] connect $net
         }
     }
+    # Find the gate behind the port's buffer
     set gate ""
-    foreach iterm [[$scan_out getNet] getITerms] {
+    set gate_net [$scan_out getNet]
+    foreach iterm [$gate_net getITerms] {
+        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set gate_net [[[$iterm getInst] findITerm A] getNet]
+        }
+    }
+    foreach iterm [$gate_net getITerms] {
         if {[$iterm isOutputSignal] && [string match AND2* [[[$iterm getInst] getMaster] getName]]} {
             set gate [$iterm getInst]
         }

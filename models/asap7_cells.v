@@ -100,3 +100,14 @@ module AND2x2_ASAP7_75t_R (
 
   assign Y = A & B;
 endmodule
+
+// scan output buffer
+module BUFx4_ASAP7_75t_R (
+  Y,
+  A
+);
+  output Y;
+  input A;
+
+  assign Y = A;
+endmodule
