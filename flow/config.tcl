@@ -70,3 +70,49 @@ set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 # Placement
 set place_density 0.62
 set signal_layers M1-M7
+
+# Buffer for the outputs that placement leaves without one
+set port_buffer BUFx3_ASAP7_75t_R
+
+# Clock tree. The root cells are found by these names. Placement may resize the divider flops, so
+# the cells that the delay chain was matched to are named here too.
+set clock_root_cells {u_clocks/link_div_q u_clocks/pkt_div_q u_clocks/u_core_delay/* u_clocks/u_*_mux/*}
+set clock_root_masters {u_clocks/link_div_q DFFHQNx2_ASAP7_75t_SL u_clocks/pkt_div_q DFFHQNx2_ASAP7_75t_SL}
+set clock_muxes {core u_clocks/u_core_mux/u_cell link u_clocks/u_link_mux/u_cell
+    pkt u_clocks/u_pkt_mux/u_cell ring u_clocks/u_ring_mux/u_cell}
+set clock_gate_master ICG*
+set clock_gate_radius 5.0
+set trunk_buffer BUFx16f_ASAP7_75t_SL
+set trunk_spacing 90.0
+set clock_buffers {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set clock_delay_buffer BUFx4_ASAP7_75t_SL
+set clock_wire_layer M5
+set clock_max_skew 30
+set clock_max_slew 50
+set balance_tolerance 15.0
+set balance_step 22.0
+set balance_rounds 10
+set divided_latency_target 410.0
+
+# Timing repair after the tree
+set setup_margin 20
+set hold_margin 5
+
+# Hold repair may use the delay cells that the kit bars, which give more delay a cell than buffers
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# Routing. Between the west channel and the centre, the W2 macros block every layer up to M4, and
+# M6 is the only horizontal layer left over them, so its reserve is kept small.
+set route_layer_adjustments {M1 0.6 M2-M7 0.2 M6 0.1}
+set route_setup_margin 10
+set route_hold_margin 0
+set route_seeds {0 7 29}
+
+# ECO on the extracted layout
+set eco_setup_margin 0
+set eco_hold_margin 0
+set eco_electrical_margin 10
+
+# Finish
+set fill_cells [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]

@@ -30,6 +30,18 @@ proc microns {point {offset 0.0}} {
     list [expr {double([lindex $point 0]) / $dbu + $offset}] [expr {double([lindex $point 1]) / $dbu}]
 }
 
+# Buffer each output that placement left driven straight from logic. Placement passes over outputs
+# whose value case analysis fixes, such as the scan outputs that scan_en gates in func mode.
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+    set driver [[$bterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+    lassign [$bterm getFirstPinLocation] found x y
+    insert_buffer -net [[$bterm getNet] getName] -buffer_cell $port_buffer -location [microns [list $x $y]] \
+        -buffer_name port_buffer -net_name port_buffer
+    puts "flow: buffered output [$bterm getName]"
+}
+
 # Restore the divider flops that placement resized
 foreach {name master} $clock_root_masters {
     set inst [$block findInst $name]
@@ -173,7 +185,8 @@ dict for {net iterms} $srams_on {
 }
 detailed_placement
 
-# Build a tree on every root net, every gated net and every SRAM net
+# Build a tree on every root net, every gated net and every SRAM net. Clock wires are estimated
+# on M5, because the platform's own clock wire figure has over twice M5's resistance.
 set_wire_rc -clock -layer $clock_wire_layer
 set tree_nets {}
 foreach {domain name} $clock_muxes {
@@ -254,9 +267,7 @@ proc branch_latency {branch} {
     list [expr {$total / [llength $sinks] - [arrival [$mux($domain) findITerm Y]]}] [llength $sinks]
 }
 
-# Delay the early branches with buffers at their heads until every branch lies within the tolerance
-# of the latest. The buffers go between the head and its tree, so the gates and SRAM buffers on a
-# root net keep their place at its top.
+# Measure every branch from its mux output
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set latencies [lmap branch $branches { lindex [branch_latency $branch] 0 }]
@@ -265,8 +276,8 @@ foreach branch $branches latency $latencies {
         [plain_name [lindex $branch 2]] $latency]
 }
 
-# Aim every core branch at the latest one. The divided and ring trees aim lower, at the latency
-# that their own limit allows, as long as that keeps them within reach of the core tree.
+# Aim every core branch at the latest one. The other trees aim at the core aim or at the divided
+# trees' target from their own pin, whichever is lower, and never below their own latest branch.
 foreach branch $branches latency $latencies {
     dict lappend domain_latencies [lindex $branch 0] $latency
 }
@@ -281,6 +292,10 @@ foreach {domain name} $clock_muxes {
     }
     puts [format "flow: %s branches aim at %.1f ps from the mux" $domain $target($domain)]
 }
+
+# Delay the early branches with buffers at their heads until each lies within the tolerance of its
+# aim. The buffers go between the head and its tree, so the gates and SRAM buffers on a root net
+# keep their place at its top.
 for {set round 1} {$round <= $balance_rounds} {incr round} {
     set added 0
     foreach branch $branches latency $latencies {
