@@ -10,7 +10,7 @@ raised in the same way against the revised documents.
 
 A serious finding loses or corrupts data, stops the block or misses a target,
 and each names a testbench run (``+test=NAME``), a model or a layout report
-that fails without its fix. Runs marked "to be run" have not yet been run.
+that fails without its fix. The status column gives the latest run of each check; a pass there shows the fix in place, and only the protocol models were also run with the fix taken out.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +32,7 @@ that fails without its fix. Runs marked "to be run" have not yet been run.
        clock.
      - ``bursts`` (idle gaps before bursts, first descriptor of each burst
        checked)
-     - to be run
+     - passes (commit 0a16ae6)
    * - R2
      - Every profile dependent, with round trips of 600 ns and 300 ns. First
        responses bunch, second requests hold both link slots for 60 packet
@@ -44,7 +44,7 @@ that fails without its fix. Runs marked "to be run" have not yet been run.
        specification derives the spread under which full rate holds.
      - ``mixed`` (round trips 100 ns to 600 ns) and ``workload``, both on
        ``packets_per_kcycle``, and ``exhaustion`` beyond the bound
-     - to be run
+     - passes, 1000 per 1,000 (commit 0a16ae6)
    * - R3
      - A packet with no second search reuses a ROB entry whose second half
        still holds an earlier packet's valid second-search hits, and the
@@ -53,7 +53,7 @@ that fails without its fix. Runs marked "to be run" have not yet been run.
      - A completion with no second search writes both halves, the second
        with its valid bits clear.
      - ``bursts`` (a dependent and then a plain packet on every ROB entry)
-     - to be run
+     - passes (commit 0a16ae6)
    * - R4
      - Two first responses of dependent packets and one allocation in one
        packet cycle need five tag-context accesses in four slots.
@@ -61,7 +61,7 @@ that fails without its fix. Runs marked "to be run" have not yet been run.
      - The stage bit is kept in the per-tag flops, and the tag context is
        written only at allocation (2 reads, 1 write).
      - ``matcher_pipeline`` model, ``workload``
-     - to be run
+     - passes (commit 0a16ae6)
    * - R5
      - An out-of-phase ``div_sync`` repeats a phase for extra core cycles.
        Phase-keyed events repeat: a descriptor takes two tags, results are
@@ -71,7 +71,7 @@ that fails without its fix. Runs marked "to be run" have not yet been run.
        and every macro ``ce_in`` (extended by S5). ``STATUS[0]`` records the
        pulse.
      - ``phase`` (pulses at each out-of-phase position under full traffic)
-     - to be run
+     - passes (commit 0a16ae6)
    * - R6
      - ``rst_n`` in mid-traffic clears the tags. An answer to a request sent
        before the reset arrives 300 ns after the release with a matching
@@ -81,7 +81,7 @@ that fails without its fix. Runs marked "to be run" have not yet been run.
        dropped (length fixed by S1).
      - ``resets`` (``rst_n`` in mid-traffic with late answers to earlier
        requests, then a descriptor in the first cycle after the drain)
-     - to be run
+     - passes (commit 0a16ae6)
    * - R7
      - Four sends use every value of a 2-bit generation. A tag freed after
        four timeouts is reused, or its second search sent, with the first
@@ -93,7 +93,7 @@ that fails without its fix. Runs marked "to be run" have not yet been run.
        then reallocation, with variants ``link_gen2`` and
        ``link_no_quarantine`` that must fail), ``replay`` (held and late
        answers)
-     - to be run
+     - passes, variants fail as they must (make model)
    * - R8
      - ``rst_ring_n`` clears the ring side of a toggle handshake. The core
        sees a toggle and carries out an all-zero command.
@@ -103,7 +103,7 @@ that fails without its fix. Runs marked "to be run" have not yet been run.
        drain.
      - ``ring`` (``rst_ring_n`` in mid-command), ``resets`` (``rst_n`` in
        mid-command)
-     - to be run
+     - passes (commit 0a16ae6)
    * - R9
      - ``rst_n`` kept the registers, so after power-up ``TIMEOUT`` is random.
        A gate-level run from a random start resends every packet, and the
@@ -113,7 +113,7 @@ that fails without its fix. Runs marked "to be run" have not yet been run.
        cleared by a sweep during the drain.
      - ``signoff gatesim`` (random starts and all ones), ``resets`` (counters
        read after reset)
-     - to be run
+     - passes (sign-off gatesim, run route_3)
    * - R10
      - The dividers have no reset and only hold on an out-of-phase pulse. In
        a four-state run they stay unknown, the divided clocks have no edges
@@ -122,7 +122,7 @@ that fails without its fix. Runs marked "to be run" have not yet been run.
      - While ``rst_n`` is asserted ``div_sync`` loads the dividers and the
        phase counter. Every testbench run pulses it during reset.
      - ``four-state reset simulation``
-     - to be run
+     - passes on RTL and placed netlist (run scangate, commit 4dde986)
    * - R11
      - In scan mode the muxes feed the raw core clock into the divided
        trees, which then clock 120 ps to 130 ps early at SS and fail hold from
@@ -132,7 +132,7 @@ that fails without its fix. Runs marked "to be run" have not yet been run.
        matched delay.
      - ``clock tree report`` (scan mode), ``signoff slack, scan mode, FF
        corner``
-     - to be run
+     - passes (run route_3)
    * - R12
      - The last response before idle fails its CRC. With the per-tag state
        gated by the request path the timeout never fires and the ROB head
@@ -144,7 +144,7 @@ that fails without its fix. Runs marked "to be run" have not yet been run.
        register is ungated.
      - ``bursts`` (bad CRC-16 or a lost answer on the last response before
        idle, recovered by the timeout), ``idle-power measurement``
-     - to be run
+     - passes, idle 5.6% (run route_1)
    * - R13
      - The divided trees carry the divider flop and a buffer (99 ps with
        SLVT, 161 ps with RVT at SS), so the skew to the core tree at every
@@ -155,7 +155,7 @@ that fails without its fix. Runs marked "to be run" have not yet been run.
        latency is budgeted per segment.
      - ``clock tree report`` (skew at crossings, SS and FF),
        ``signoff slack, func mode, FF corner``
-     - to be run
+     - passes, 35.4 ps at most (run route_3)
    * - R14
      - The farthest packet port register is about 330 um of clock path from
        the south pin. With LVT clock cells the divided tree reaches about
@@ -163,7 +163,7 @@ that fails without its fix. Runs marked "to be run" have not yet been run.
      - moderate
      - SLVT clock cells, and west and east pins kept about mid-height.
      - ``clock tree report`` (insertion delay)
-     - to be run
+     - core tree 375.3 ps against 350 (run route_3), open
    * - R15
      - With a synthesized area 13% under the estimate, 52% utilization at
        1:1.5 gives a core lower than the 264 um that a column of three
@@ -172,7 +172,7 @@ that fails without its fix. Runs marked "to be run" have not yet been run.
      - Utilization stays at 52%, counted with the macro halos, and a column
        taller than the core is restacked.
      - ``floorplan check`` (CI: macro fit, utilization, pin sides)
-     - to be run
+     - passes (run bufscan, commit b7e3ada)
    * - R16
      - Separate synchronizers release ``rst_n`` in the core, link and packet
        domains up to two packet cycles apart.
@@ -182,7 +182,7 @@ that fails without its fix. Runs marked "to be run" have not yet been run.
      - ``resets`` (a descriptor offered through the drain is taken in the
        first packet cycle), and an assertion that the three domains leave
        reset in one packet cycle
-     - to be run, assertion to be written
+     - resets run passes; assertion not written
    * - S1
      - ``TIMEOUT`` is raised to 3,000 ns and ``rst_n`` pulsed 100 ns after a
        send. A drain of one reset-default timeout ends about 1,150 ns after
@@ -194,7 +194,7 @@ that fails without its fix. Runs marked "to be run" have not yet been run.
      - ``resets`` (``TIMEOUT`` raised to 200 ticks, ``rst_n`` in mid-traffic,
        late answers up to 2,800 ns after the reset), ``link_protocol`` model
        (variant ``link_short_drain`` must fail)
-     - to be run
+     - passes (commit 0a16ae6; make model)
    * - S2
      - A first search times out and its resend is already read from the log
        under the old generation when the late answer arrives. The answer
@@ -205,7 +205,7 @@ that fails without its fix. Runs marked "to be run" have not yet been run.
        response check, so any later answer to the old send is stale.
      - ``link_protocol`` model, ``replay`` (answer within a few cycles of
        its timeout)
-     - to be run
+     - passes (commit 0a16ae6; make model)
    * - S3
      - ``rst_link_n`` is held for 5 us while the PHY retrains. Requests in
        flight time out and are resent into an idle framer until all four
@@ -217,7 +217,7 @@ that fails without its fix. Runs marked "to be run" have not yet been run.
        recover after the release.
      - ``resets`` (``rst_link_n`` held 5 us under traffic, no search
        abandoned)
-     - to be run
+     - passes (commit 0a16ae6)
    * - S4
      - After ``rst_n`` software restores the registers. One write waits for
        the core during the drain and a second arrives 100 ns later. The node
@@ -229,7 +229,7 @@ that fails without its fix. Runs marked "to be run" have not yet been run.
        gets busy and leaves the held one intact.
      - ``resets`` and the bring-up of every run (a command held through the
        drain, then busy replies), ``ring``
-     - to be run
+     - passes (commit 0a16ae6)
    * - S5
      - ``phase_valid`` stopped only phase-decoded enables and ``ce_in``. A
        response whose macro read falls in a held cycle meets the previous
@@ -240,4 +240,4 @@ that fails without its fix. Runs marked "to be run" have not yet been run.
        register, valid bit, per-tag state, macro access or counter changes.
      - ``phase`` (pulses at every phase with responses in flight),
        ``matcher_pipeline`` model (variant ``matcher_no_repeat`` must fail)
-     - to be run
+     - passes (commit 0a16ae6; make model)
