@@ -136,9 +136,9 @@ ci-flow: place check-floorplan
 early: $(LAYOUT_DIR)/place.odb
 	signoff run signoff/kumasi_tsq.toml --early $(LAYOUT_DIR)/place.def
 
-# Sign-off groups that need only the sources: lock, design, testbench and mutants
+# Sign-off groups that need only the sources: lock, design, testbench, coverage and mutants
 ci-signoff:
-	signoff run signoff/kumasi_tsq.toml --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff-ci
+	signoff run signoff/kumasi_tsq.toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff-ci
 
 # Own checks, each run against good and bad inputs
 own-test:
