@@ -3,3 +3,4 @@ cts_1,2026-12-20,route,109.2,0.0,4.5,40,1,12033.6,own trunk and balanced trees; 
 route_1,2026-12-20,gds,102.7,0.0,1.7,0,0,,routing reserve cut on M6; hold repair only where missed; clock report fails core insertion 394 ps; area not kept as the folder was rebuilt as route_2
 route_2,2026-12-20,gds,106.8,0.0,2.3,1,0,11898.4,divided trees aimed 20 ps later; sign-off slack passed and electrical failed on 3 slew pins at SS
 route_3,2026-12-20,gds,78.6,0.0,0.2,0,0,11844.5,current RTL and pins; sign-off slack and clocks pass and electrical fails on unbuffered scan outputs; clock report fails only core insertion 375 ps at SS
+release,2026-12-20,eco (failed),,,,,7,,commit b7e3ada; ECO incremental route left 7 open nets (RCX-0577), no finished layout

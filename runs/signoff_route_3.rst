@@ -4,9 +4,9 @@ Sign-off of run route_3
 The first whole ``signoff run`` judged run ``route_3`` (commit c232534,
 with the RTL of commit 4dde986) with
 ``signoff run signoff/kumasi_tsq.toml -D run=route_3``. The run had not
-finished its last groups (routing, clocks, sdc, constrained, exceptions,
-goals, faults and record) when this record was written, so those are not
-reported here. The lines below are copied from its output::
+finished its last groups (routing, goals, faults and record) when this record
+was written, so those are not reported here. The lines below are copied from
+its output::
 
     PASS  size         2 of 2 items passed, 93 s
     PASS  structure    6 of 6 items passed, 98 s
@@ -32,6 +32,10 @@ reported here. The lines below are copied from its output::
     FAIL  ir           0 of 2 items passed, 3368 s
             fail drop/VDD: 3.972 % (at most 3), 27.8 mV at u_counters/u_counter0/u_macro
             fail drop/VSS: 3.9087 % (at most 3), 27.4 mV at u_counters/u_counter0/u_macro
+    PASS  exceptions   3 of 3 items passed, 4405 s
+    PASS  clocks       19 of 19 items passed, 4407 s
+    PASS  constrained  19 of 19 items passed, 4407 s
+    PASS  sdc          23 of 23 items passed, 4409 s
 
 Setup and hold passed in both modes at every corner, with extracted
 parasitics and the 5% derates. Gate-level simulation passed every bench run on
@@ -70,3 +74,8 @@ Causes and what followed
        counter macros in the west column.
      - Open. More supply pins and a denser M8 and M9 mesh over the west
        columns are the next step.
+
+A later run, ``release``, took commit b7e3ada (the scan-output buffers) from
+synthesis towards GDS to judge the two fixes. Its ECO stage stopped with seven
+nets left open after the incremental route (``RCX-0577``), so it has no
+finished layout, and the fixes remain unjudged on a routed layout.
