@@ -88,18 +88,29 @@ if {$failing > 0} {
     check_placement -verbose
 }
 set violations [routing_violations $run_dir/eco_drc.rpt]
+
+# Where the incremental route leaves markers, route every net again from the global routes with the
+# next seeds, as the routing stage does
 foreach seed [lrange $route_seeds 1 end] {
     if {$violations == 0} break
+    puts "flow: $violations routing violations left, routing again with seed $seed"
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
     detailed_route -output_drc $run_dir/eco_drc.rpt -verbose 1 -or_seed $seed
     set violations [routing_violations $run_dir/eco_drc.rpt]
 }
 puts "flow: $violations routing violations after the ECO"
+if {$violations > 0} {
+    save_stage eco_unclosed
+    error "the ECO left $violations routing violations, listed in eco_drc.rpt"
+}
 
+# Save before extraction, which drops the router's patches from the database
 save_stage eco
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $run_dir/eco.spef
 read_spef $run_dir/eco.spef
 report_scenes $run_dir/eco_timing.rpt
-if {$violations > 0} {
-    error "the ECO left $violations routing violations, listed in eco_drc.rpt"
-}

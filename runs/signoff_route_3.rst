@@ -3,10 +3,11 @@ Sign-off of run route_3
 
 The first whole ``signoff run`` judged run ``route_3`` (commit c232534,
 with the RTL of commit 4dde986) with
-``signoff run signoff/kumasi_tsq.toml -D run=route_3``. The run had not
-finished its last groups (routing, goals, faults and record) when this record
-was written, so those are not reported here. The lines below are copied from
-its output::
+``signoff run signoff/kumasi_tsq.toml -D run=route_3``. The run took 84 minutes and ended with
+``SIGNOFF FAIL kumasi_tsq (not signed off): 23 passed; failed: mutants,
+crossings, ir, drc, electrical, record``. Its figures include setup slack
++90.3 ps, hold slack +1.7 ps, 11,844 um2 of cells and 88.7 mW in the
+workload window. The lines below are copied from its output::
 
     PASS  size         2 of 2 items passed, 93 s
     PASS  structure    6 of 6 items passed, 98 s
@@ -36,6 +37,10 @@ its output::
     PASS  clocks       19 of 19 items passed, 4407 s
     PASS  constrained  19 of 19 items passed, 4407 s
     PASS  sdc          23 of 23 items passed, 4409 s
+    PASS  routing      5 of 5 items passed, 5050 s
+    PASS  goals        2 of 2 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for kumasi_tsq
 
 Setup and hold passed in both modes at every corner, with extracted
 parasitics and the 5% derates. Gate-level simulation passed every bench run on
