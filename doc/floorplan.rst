@@ -2,9 +2,9 @@ Kumasi-TSQ floorplan
 ====================
 
 This is the floorplan of ``kumasi_tsq`` as the flow builds it, with the clock
-trees, the power grid and the routing. The figures come from run ``route_3``,
-which took the RTL of 20 December 2026 from synthesis to GDS with
-``make final RUN=route_3``. The plan behind it is in the specification
+trees, the power grid and the routing. The figures come from run ``route_6``,
+which took the sources of 20 December 2026 from synthesis to GDS with
+``make final RUN=route_6``. The plan behind it is in the specification
 (sections Floorplan and Clocks and modes).
 
 Outline and macros
@@ -61,7 +61,7 @@ root cells that the RTL instantiates:
    to the die centre at (103.33, 154.03) um, and the 19 clock gates onto a ring
    of 5 um radius around them. All are held FIRM from then on.
 2. Each clock pin gets a trunk of ``BUFx16f_ASAP7_75t_SL`` cells in a straight
-   line to the root, one every 90 um (two stages for the 213 um from the
+   line to the root, one every 90 um (two stages for the 217 um from the
    ``clk_core`` pin on the south edge, and two from ``clk_ring`` on the north
    edge).
 3. Each mux drives one ``BUFx12_ASAP7_75t_SL`` root buffer beside it. The
@@ -101,8 +101,8 @@ whose file is being read. After the trees are built the constraints are read
 again, so that the port delays count from the mean arrival of the trees.
 
 Hold repair may use the kit's ``HB*`` delay cells, which the kit bars for
-everything else. The clock stage repairs hold to 5 ps, and the routing and ECO
-stages repair only the endpoints that fail.
+everything else. The clock stage repairs hold to 5 ps, the routing stage only
+the endpoints that fail, and the ECO stage to 3 ps.
 
 Routing
 -------
@@ -123,14 +123,19 @@ of a sign-off run if you name their folder, and repairs what still fails:
 
 .. code-block:: sh
 
-   make final RUN=route_3 ECO_SPEF_DIR=build/signoff-slack/parasitics
+   make final RUN=route_6 ECO_SPEF_DIR=build/signoff-slack/parasitics
 
-Remove ``build/route_3/layout/eco.odb`` first, or make keeps the earlier ECO.
+Remove ``build/route_6/layout/eco.odb`` first, or make keeps the earlier ECO.
+Nets that the sign-off parasitics do not hold, such as those that an earlier
+ECO added, keep the session's estimates. Where the
+incremental route after the repair leaves markers, the ECO routes every net
+again with the next seed. The ECO repairs hold to 3 ps, because such a route
+moves every wire.
 
 Results
 -------
 
-The figures below are those of run ``route_3``. Slack is taken on the
+The figures below are those of run ``route_6``. Slack is taken on the
 parasitics that the flow extracted after the ECO, in one session with both
 modes and both corners. Paths through the SRAMs rest on their typical-only
 views and are estimates.
@@ -138,25 +143,35 @@ views and are estimates.
 ==========  ======================  =====================
 Scene       Setup WNS (TNS)         Hold WNS (TNS)
 ==========  ======================  =====================
-func, SS    78.6 ps (0)             30.5 ps (0)
-func, FF    447.9 ps (0)            1.8 ps (0)
-scan, SS    262.9 ps (0)            26.3 ps (0)
-scan, FF    448.3 ps (0)            0.2 ps (0)
+func, SS    89.7 ps (0)             29.6 ps (0)
+func, FF    439.4 ps (0)            4.4 ps (0)
+scan, SS    258.8 ps (0)            26.4 ps (0)
+scan, FF    445.1 ps (0)            3.3 ps (0)
 ==========  ======================  =====================
 
+On sign-off's own extraction this layout passed the slack group (36 items,
+both modes at SS, TT and FF, with 99.5 ps of setup slack and 4.7 ps of hold
+slack) and the clock group (19 items). Its electrical group passed every item
+and failed only on a row of ``signoff/pending`` that no longer has a failure
+under it.
+
 ===============================  ==========================================
-Layout                           ``route_3``
+Layout                           ``route_6``
 ===============================  ==========================================
-Placed cells                     75,123 after placement, 80,735 finished
-                                 (without 8,204 taps and 979,603 fillers)
-Standard-cell area               11,367 um2 after placement, 11,845 um2
+Placed cells                     75,746 after placement, 81,345 finished
+                                 (without 8,204 taps and 979,897 fillers)
+Standard-cell area               11,398 um2 after placement, 11,839 um2
                                  finished
-Hold cells                       5,708
-Clock network cells              646 (trunks, roots, trees, delay cells)
-SLVT cells                       645 (0.7% of cells and taps)
-Global route overflow            0 gcell edges
-Router markers                   0 after routing, ECO and fill
+Hold cells                       5,796
+Clock network cells              623 (trunks, roots, trees, delay cells)
+SLVT cells                       622 (0.7% of cells and taps)
+Global route overflow            2 gcell edges over the reserve by one
+                                 track, none short of tracks
+Router markers                   0 after routing (second seed), ECO and fill
 ===============================  ==========================================
+
+The two gcell edges over the reserve are on M1 at the lower west corner of
+``u_profile0``, where the pins of the W2 column face the west channel.
 
 The clock report (``make clock-report``) times each corner in a session of
 its own on the same parasitics. Insertion delay is the latest register's
@@ -166,23 +181,24 @@ spread of those arrivals within a tree.
 ==============  ===============  ===============  ===============  ===============
 Tree            SS func          SS scan          FF func          FF scan
 ==============  ===============  ===============  ===============  ===============
-core            375.3 / 33.8 ps  374.0 / 33.8 ps  244.1 / 24.0 ps  242.9 / 24.0 ps
-link            359.7 / 7.7 ps   354.0 / 7.7 ps   232.4 / 2.3 ps   229.8 / 2.3 ps
-packet          363.1 / 27.7 ps  357.1 / 27.7 ps  236.3 / 19.6 ps  233.5 / 19.6 ps
-ring            315.3 / 2.7 ps   358.9 / 2.7 ps   208.9 / 3.6 ps   235.6 / 3.6 ps
+core            371.4 / 36.2 ps  370.0 / 36.2 ps  241.5 / 24.3 ps  240.4 / 24.3 ps
+link            340.7 / 4.8 ps   335.2 / 4.8 ps   221.4 / 1.9 ps   218.9 / 1.9 ps
+packet          348.8 / 7.7 ps   342.6 / 7.7 ps   227.6 / 7.5 ps   224.8 / 7.5 ps
+ring            298.2 / 3.1 ps   343.9 / 3.1 ps   197.0 / 1.8 ps   225.1 / 1.8 ps
 ==============  ===============  ===============  ===============  ===============
 
-The worst skew between the two ends of a crossing is 17.3 ps from core to link,
-13.9 ps from link to core, 30.8 ps from core to packet and 38.2 ps from packet
-to core at SS in func, and at most 42.8 ps in any mode and corner.
+The worst skew between the two ends of a crossing is 23.3 ps from core to
+link, 23.2 ps from link to core, 14.7 ps from core to packet and 29.2 ps from
+packet to core at SS in func, and at most 34.0 ps in any mode and corner.
 
-The core tree misses its 350 ps limit at SS by 25 ps. By the clock stage's
-estimate, the trunk from the ``clk_core`` pin (x = 44.6 um on the south edge,
-213 um from the root), the delay chain and the mux take 186 ps before the root
-buffer. The latest branches are the gates at the root that drive the issue
-queue (2,048 registers in the east channel, 237 ps from the mux) and the tag
-state (5,616 registers over the north-west quarter, 227 ps). No choice of tree
-cells or slew aim brought the tag-state tree under 184 ps from its gate (run
+The core tree misses its 350 ps limit at SS by 21 ps (its mean is 353 ps). By
+the clock stage's estimate, the trunk from the ``clk_core`` pin (x = 41.0 um on
+the south edge, 217 um from the root), the delay chain and the mux take 189 ps
+before the root buffer. The latest branches are those of the gates at the root
+that drive the tag state (5,616 registers over the north-west quarter, 226 ps
+from the mux) and the issue queue (2,048 registers in the east channel,
+222 ps), and the tree of the core SRAMs (226 ps). No choice of tree cells or
+slew aim brought the tag-state tree under 184 ps from its gate (run
 ``cts_1``). The remaining ways are a ``clk_core`` pin below the centre, or
 gates placed among their registers, and both change the plan.
 

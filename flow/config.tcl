@@ -111,7 +111,7 @@ set route_seeds {0 7 29}
 
 # ECO on the extracted layout
 set eco_setup_margin 0
-set eco_hold_margin 0
+set eco_hold_margin 3
 set eco_electrical_margin 10
 
 # Finish

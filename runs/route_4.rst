@@ -53,3 +53,18 @@ stage stopped at extraction. The ECO now routes every net again from the
 global routes with the next seed when its incremental route does not close,
 and stops before extraction. The final folder of this run, and the figures
 above, are those of the second build. ``route_5`` takes the current sources.
+
+Sign-off
+--------
+
+``signoff run signoff/kumasi_tsq.toml --only slack,electrical,clocks -D run=route_4``
+on the second build::
+
+    FAIL  electrical   13 of 14 items passed, 1196 s
+            fail pending/*: nothing fails under the pending row kumasi_tsq:electrical: remove the row
+    PASS  slack        36 of 36 items passed, 1198 s
+    PASS  clocks       19 of 19 items passed, 2857 s
+    figures: period_ns=1.25 setup_slack_ns=0.076034 hold_slack_ns=0.002354
+
+Every electrical item passes with the outputs buffered. The one failure is the
+open row for the scan output buffers in ``signoff/pending``, which has to go.

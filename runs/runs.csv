@@ -4,3 +4,6 @@ route_1,2026-12-20,gds,102.7,0.0,1.7,0,0,,routing reserve cut on M6; hold repair
 route_2,2026-12-20,gds,106.8,0.0,2.3,1,0,11898.4,divided trees aimed 20 ps later; sign-off slack passed and electrical failed on 3 slew pins at SS
 route_3,2026-12-20,gds,78.6,0.0,0.2,0,0,11844.5,current RTL and pins; sign-off slack and clocks pass and electrical fails on unbuffered scan outputs; clock report fails only core insertion 375 ps at SS
 release,2026-12-20,eco (failed),,,,,7,,commit b7e3ada; ECO incremental route left 7 open nets (RCX-0577), no finished layout
+route_4,2026-12-20,gds,63.9,0.0,0.2,0,0,11852.3,every output buffered; routing closed on the second seed; clock report fails core insertion 376 ps at SS
+route_5,2026-12-20,gds,92.1,0.0,-0.6,2,0,11838.2,scan outputs buffered by placement; full route after the ECO left one scan hold miss at FF
+route_6,2026-12-20,gds,89.7,0.0,3.3,2,0,11839.1,ECO hold margin 3 ps; build/final; sign-off slack and clocks pass; clock report fails core insertion 371 ps at SS
