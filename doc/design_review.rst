@@ -180,9 +180,10 @@ that fails without its fix. The status column gives the latest run of each check
      - ``rst_n`` is synchronized once on ``clk_core`` and the divided domains
        are released from it at a fixed phase.
      - ``resets`` (a descriptor offered through the drain is taken in the
-       first packet cycle), and an assertion that the three domains leave
-       reset in one packet cycle
-     - resets run passes; assertion not written
+       first packet cycle), and assertions in ``tsq_clocks`` that the packet
+       and link domains leave reset at the core's edge and never before it
+     - resets run passes with the assertions; a copy of the RTL that frees
+       the packet domain one packet cycle late fails it
    * - S1
      - ``TIMEOUT`` is raised to 3,000 ns and ``rst_n`` pulsed 100 ns after a
        send. A drain of one reset-default timeout ends about 1,150 ns after

@@ -181,4 +181,13 @@ module tsq_clocks (
       link_rst <= 1'b0;
   end
 
+  // The packet and link domains leave reset at the edge where the core does,
+  // and never before it. The link may stay in reset longer, held by rst_link_n.
+  assert property (@(posedge core_clk) $fell(core_rst) |-> !pkt_rst && (!link_rst || !rst_link_n_synced))
+    else $error("packet or link domain still in reset when the core left it");
+  assert property (@(posedge core_clk) $fell(pkt_rst) |-> !core_rst)
+    else $error("packet domain left reset before the core");
+  assert property (@(posedge core_clk) $fell(link_rst) |-> !core_rst)
+    else $error("link domain left reset before the core");
+
 endmodule
