@@ -47,6 +47,7 @@ set west_pins {pkt_*}
 set east_pins {lnk_* clk_link_out}
 set north_pins {ring_* clk_ring rst_ring_n}
 set south_pins {clk_core rst_n rst_link_n div_sync test_mode scan_en scan_in* scan_out*}
+set centre_pin_span 4.0
 set side_pin_layers {M6}
 set edge_pin_layers {M5 M7}
 set west_pin_span 104.0
@@ -54,11 +55,13 @@ set east_pin_span 100.0
 
 # Power grid
 set rail_width 0.018
-set m5_strap {width 0.12 spacing 0.6 pitch 10.8 offset 2.0}
+set m5_strap {width 0.12 spacing 0.6 pitch 5.4 offset 2.0}
 set m6_strap {width 0.288 spacing 0.6 pitch 10.8 offset 2.0}
 set m7_strap {width 0.544 spacing 1.0 pitch 21.6 offset 6.0}
-set m8_strap {width 1.6 spacing 2.0 pitch 21.6 offset 4.0}
-set m9_strap {width 1.6 spacing 2.0 pitch 21.6 offset 4.0}
+set m8_strap {width 1.6 spacing 2.0 pitch 10.8 offset 4.0}
+set m9_strap {width 1.6 spacing 2.0 pitch 10.8 offset 4.0}
+set macro_m5_strap {width 0.12 spacing 0.6 pitch 2.16 offset 0.5}
+set macro_m6_strap {width 0.288 spacing 0.6 pitch 5.4 offset 0.5}
 set upper_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 set supply_pin_layers {M9}
@@ -69,7 +72,10 @@ set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
 # Placement
 set place_density 0.62
-set signal_layers M1-M7
+
+# Signals are routed from M2. Router jogs on M1 over a cell's pin widen the M1 around the cell's
+# own V0 cut, which the kit's deck flags (V0.M1.AUX.3).
+set signal_layers M2-M7
 
 # Buffer for the outputs that placement leaves without one
 set port_buffer BUFx3_ASAP7_75t_R
@@ -81,15 +87,17 @@ set clock_root_masters {u_clocks/link_div_q DFFHQNx2_ASAP7_75t_SL u_clocks/pkt_d
 set clock_muxes {core u_clocks/u_core_mux/u_cell link u_clocks/u_link_mux/u_cell
     pkt u_clocks/u_pkt_mux/u_cell ring u_clocks/u_ring_mux/u_cell}
 set clock_gate_master ICG*
+set clock_gate_cell ICGx4_ASAP7_75t_SL
 set clock_gate_radius 5.0
 set trunk_buffer BUFx16f_ASAP7_75t_SL
 set trunk_spacing 90.0
-set clock_buffers {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
-set clock_root_buffer BUFx12_ASAP7_75t_SL
+set clock_buffers {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_delay_buffer BUFx4_ASAP7_75t_SL
 set clock_wire_layer M5
 set clock_max_skew 30
 set clock_max_slew 50
+set clock_sink_cluster 30
 set balance_tolerance 15.0
 set balance_step 22.0
 set balance_rounds 10
@@ -104,7 +112,7 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 
 # Routing. Between the west channel and the centre, the W2 macros block every layer up to M4, and
 # M6 is the only horizontal layer left over them, so its reserve is kept small.
-set route_layer_adjustments {M1 0.6 M2-M7 0.2 M6 0.1}
+set route_layer_adjustments {M2-M7 0.2 M6 0.1}
 set route_setup_margin 10
 set route_hold_margin 0
 set route_seeds {0 7 29}

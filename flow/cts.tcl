@@ -81,6 +81,11 @@ foreach inst [concat $root_cells $gates] {
 }
 puts "flow: [llength $root_cells] root cells, [llength $gates] clock gates, [llength $macros] SRAMs"
 
+# Size every clock gate up, since each drives the head of a tree of hundreds or thousands of registers
+foreach inst $gates {
+    $inst swapMaster [$db findMaster $clock_gate_cell]
+}
+
 # Move the root to the die centre and the gates onto a ring around it, then legalize and hold them
 set die [$block getDieArea]
 set centre [list [expr {([$die xMin] + [$die xMax]) / 2}] [expr {([$die yMin] + [$die yMax]) / 2}]]
@@ -197,7 +202,8 @@ foreach inst $gates {
 }
 lappend tree_nets {*}$sram_nets
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -max_skew $clock_max_skew -max_slew $clock_max_slew
+    -max_skew $clock_max_skew -max_slew $clock_max_slew \
+    -sink_clustering_size $clock_sink_cluster
 report_cts
 
 # Put the gates and the SRAM buffers back at the top of their roots

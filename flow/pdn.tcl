@@ -27,9 +27,17 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $upper_cut_pitch
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $upper_cut_pitch
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
-# The M5 straps run over the macros and drop to their M4 supply pins
+# Give the macros dense M5 and M6 straps of their own, which drop to their M4 supply pins. A macro
+# draws several times the current of the same area of cells, and the core straps alone left the
+# small counter macros with most of the block's drop.
 define_pdn_grid -name macros -macro -cells {fakeram.*} -halo [lrepeat 4 $macro_halo] -voltage_domains CORE
+foreach layer {M5 M6} strap [list $macro_m5_strap $macro_m6_strap] {
+    add_pdn_stripe -grid macros -layer $layer -width [dict get $strap width] -spacing [dict get $strap spacing] \
+        -pitch [dict get $strap pitch] -offset [dict get $strap offset]
+}
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch $upper_cut_pitch
 
 pdngen
 

@@ -35,9 +35,15 @@ set west_order [concat [bus_bits pkt_res_data 224] pkt_res_valid pkt_res_ready p
     [bus_bits pkt_desc_profile 6] [bus_bits pkt_desc_id 24] [bus_bits pkt_desc_fields 512]]
 set_io_pin_constraint -group -order -pin_names $west_order
 
-# Put the ring on the north edge, and the clock, resets, divider sync and test pins on the south
-set_io_pin_constraint -pin_names [ports_named $north_pins] -region top:*
-set_io_pin_constraint -pin_names [ports_named $south_pins] -region bottom:*
+# Put the ring on the north edge, and the clock, resets, divider sync and test pins on the south.
+# The two clock pins sit at the middle of their edges, straight below and above the clock root at
+# the die centre, so that their trunks are as short as the die allows.
+set centre [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+set span [format "%.3f-%.3f" [expr {$centre - $centre_pin_span / 2}] [expr {$centre + $centre_pin_span / 2}]]
+set_io_pin_constraint -pin_names clk_core -region bottom:$span
+set_io_pin_constraint -pin_names clk_ring -region top:$span
+set_io_pin_constraint -pin_names [ports_named [lsearch -all -inline -not -exact $north_pins clk_ring]] -region top:*
+set_io_pin_constraint -pin_names [ports_named [lsearch -all -inline -not -exact $south_pins clk_core]] -region bottom:*
 
 # Check that every port has its edge
 set sided [llength [get_ports [concat $west_pins $east_pins $north_pins $south_pins]]]

@@ -182,7 +182,7 @@ def core_of(layout):
 def check_settings(settings):
     step("layout settings against the targets")
     wanted = {"target_utilization": "0.52", "aspect_height_over_width": "1.5", "scan_chains": "8",
-              "signal_layers": "M1-M7", "side_pin_layers": ["M6"], "edge_pin_layers": ["M5", "M7"]}
+              "side_pin_layers": ["M6"], "edge_pin_layers": ["M5", "M7"]}
     for name, value in wanted.items():
         if name not in settings:
             raise Unreadable(f"the settings have no {name}")
@@ -334,7 +334,13 @@ def check_pins(layout, settings):
 
 def check_layers(layout, settings):
     step("signal routing layers")
-    top = int(settings["signal_layers"].split("-M")[-1])
+    found = re.fullmatch(r"M(\d+)-M(\d+)", settings["signal_layers"])
+    if found is None:
+        raise Unreadable(f"signal_layers {settings['signal_layers']} is not a range such as M2-M7")
+    bottom, top = (int(value) for value in found.groups())
+    print(f"  signals on M{bottom} to M{top}")
+    if bottom < 1 or bottom > top:
+        fault(f"signal routing starts at M{bottom}")
     if top != SIGNAL_TOP_LAYER:
         fault(f"signal routing stops at M{top}, the target is M{SIGNAL_TOP_LAYER}")
     above = sorted(layer for layer in layout.routed_layers if int(layer[1:]) > SIGNAL_TOP_LAYER)
