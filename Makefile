@@ -181,11 +181,12 @@ own-checks:
 
 # Rebuild everything from the sources to GDS and the hand-off views, then run the sign-off
 # command and the own checks on it. Use a fresh RUN (release by default for this target).
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 .PHONY: signoff
 signoff: RUN := $(if $(filter command line,$(origin RUN)),$(RUN),release)
 signoff:
 	$(MAKE) --no-print-directory final views picture clock-report RUN=$(RUN)
 	@status=0; \
-	signoff run signoff/kumasi_tsq.toml -D run=$(RUN) --out $(BUILD_DIR)/signoff-$(RUN) || status=1; \
+	signoff run signoff/kumasi_tsq.toml -D run=$(RUN) --out $(BUILD_DIR)/signoff-$(RUN) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
