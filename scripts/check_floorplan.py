@@ -334,9 +334,12 @@ def check_pins(layout, settings):
 
 def check_layers(layout, settings):
     step("signal routing layers")
-    found = re.fullmatch(r"M(\d+)-M(\d+)", settings["signal_layers"])
+    value = settings["signal_layers"]
+    if isinstance(value, list):
+        value = " ".join(value)
+    found = re.fullmatch(r"M(\d+)-M(\d+)", value)
     if found is None:
-        raise Unreadable(f"signal_layers {settings['signal_layers']} is not a range such as M2-M7")
+        raise Unreadable(f"signal_layers {value} is not a range such as M2-M7")
     bottom, top = (int(value) for value in found.groups())
     print(f"  signals on M{bottom} to M{top}")
     if bottom < 1 or bottom > top:
@@ -432,7 +435,7 @@ def main():
         check_layers(layout, settings)
         check_chains(layout, settings)
     except (Unreadable, OSError, KeyError, ValueError) as problem:
-        print(f"check: cannot run: {problem}")
+        print(f"check: FAIL, cannot run: {problem}")
         return 2
     if faults:
         print("check: FAIL, " + ", ".join(f"{len(texts)} {kind}" for kind, texts in faults.items()))
