@@ -13,7 +13,9 @@ passes its north edge.
 The block is one flat level, ``kumasi_tsq``, in ASAP7. It holds 14
 single-port SRAM macros and about 50,000 placed instances (estimate). A single
 level was chosen because the whole block fits one sign-off run, and flat
-timing then needs no abstracts.
+timing then needs no abstracts. A check of flat timing across a hierarchy
+therefore does not apply: sign-off times the one level whole, with the
+SRAMs as the only abstracts.
 
 A descriptor (a 512-bit field vector, a packet ID and a profile) enters at the
 packet rate. The request builder reads the profile tables, forms a key of up to
@@ -733,7 +735,7 @@ M5, M6       straps, with M5 also over the macros to reach their M4 supply
              pins
 M7           sparse straps that join M6 to M8, which run the same way
 M8, M9       mesh, with the block's supply pins on M9
-M1 to M7     signal routing (nothing above M7)
+M2 to M7     signal routing (nothing above M7; M1 is left to the cells)
 ===========  ================================================================
 
 Static IR drop must stay within 3% on each rail. The check takes 3 mW in each
@@ -742,3 +744,11 @@ macros, on top of the standard-cell power. The fakeram power figures are
 typical-only, so the IR-drop result is an estimate. The 3% is this block's own
 drop from its supply pins. The drop in the processor's grid above the pins adds
 to it and is shared out at integration.
+
+RTL freeze
+----------
+
+The RTL is frozen as of the ``release`` run of 20 December 2026, whose whole
+sign-off run found no failure of its own (see ``runs/signoff_release.rst``).
+From here on, a change to ``rtl/`` needs a reason from a report, a review or
+a failing test, and the commit that makes it names that reason.
