@@ -113,7 +113,7 @@ that fails without its fix. The status column gives the latest run of each check
        cleared by a sweep during the drain.
      - ``signoff gatesim`` (random starts and all ones), ``resets`` (counters
        read after reset)
-     - passes (sign-off gatesim, run route_3)
+     - passes (sign-off gatesim, run release)
    * - R10
      - The dividers have no reset and only hold on an out-of-phase pulse. In
        a four-state run they stay unknown, the divided clocks have no edges
@@ -122,7 +122,7 @@ that fails without its fix. The status column gives the latest run of each check
      - While ``rst_n`` is asserted ``div_sync`` loads the dividers and the
        phase counter. Every testbench run pulses it during reset.
      - ``four-state reset simulation``
-     - passes on RTL and placed netlist (run scangate, commit 4dde986)
+     - passes on RTL and routed netlist (run release)
    * - R11
      - In scan mode the muxes feed the raw core clock into the divided
        trees, which then clock 120 ps to 130 ps early at SS and fail hold from
@@ -132,7 +132,7 @@ that fails without its fix. The status column gives the latest run of each check
        matched delay.
      - ``clock tree report`` (scan mode), ``signoff slack, scan mode, FF
        corner``
-     - passes (run route_3)
+     - passes (run release)
    * - R12
      - The last response before idle fails its CRC. With the per-tag state
        gated by the request path the timeout never fires and the ROB head
@@ -144,7 +144,7 @@ that fails without its fix. The status column gives the latest run of each check
        register is ungated.
      - ``bursts`` (bad CRC-16 or a lost answer on the last response before
        idle, recovered by the timeout), ``idle-power measurement``
-     - passes, idle 5.6% (run route_1)
+     - passes, idle 6.3% (run release)
    * - R13
      - The divided trees carry the divider flop and a buffer (99 ps with
        SLVT, 161 ps with RVT at SS), so the skew to the core tree at every
@@ -155,7 +155,7 @@ that fails without its fix. The status column gives the latest run of each check
        latency is budgeted per segment.
      - ``clock tree report`` (skew at crossings, SS and FF),
        ``signoff slack, func mode, FF corner``
-     - passes, 35.4 ps at most (run route_3)
+     - passes, 20.6 ps at most (run release)
    * - R14
      - The farthest packet port register is about 330 um of clock path from
        the south pin. With LVT clock cells the divided tree reaches about
@@ -163,7 +163,8 @@ that fails without its fix. The status column gives the latest run of each check
      - moderate
      - SLVT clock cells, and west and east pins kept about mid-height.
      - ``clock tree report`` (insertion delay)
-     - core tree 375.3 ps against 350 (run route_3), open
+     - passes, core tree 346.9 ps and divided trees 343.9 ps at most (run
+       release)
    * - R15
      - With a synthesized area 13% under the estimate, 52% utilization at
        1:1.5 gives a core lower than the 264 um that a column of three

@@ -4,8 +4,8 @@ Kumasi-TSQ integration notes
 Kumasi-TSQ is handed over as one routed, flat block with its constraints for
 the functional and scan modes. This page is for the chip team that places
 four copies beside the packet processor, and for the PHY team that connects
-the link edge. Figures on this page come from the layout run ``route_3``
-(commit c232534), unless a row names another run. Timing and power figures
+the link edge. Figures on this page come from the layout run ``release``
+(commit f53deb8), unless a row names another run. Timing and power figures
 that pass through an SRAM rest on the typical-only fakeram views and are
 estimates.
 
@@ -37,13 +37,14 @@ Hand-off views
 Clocks at the block edge
 ------------------------
 
-You feed ``clk_core`` at the south edge and ``clk_ring`` at the north edge.
+You feed ``clk_core`` at the middle of the south edge and ``clk_ring`` at the
+middle of the north edge.
 The link and packet clocks are made inside the block from ``clk_core``. The
 packet neighbour runs its own divide-by-4 of the same ``clk_core`` and aligns
 it with the shared ``div_sync`` pulse, as the interface document describes.
 ``div_sync`` must be pulsed while ``rst_n`` is low.
 
-.. list-table:: Insertion delay and skew, run ``route_3``
+.. list-table:: Insertion delay and skew, run ``release``
    :header-rows: 1
 
    * - Tree
@@ -53,36 +54,34 @@ it with the shared ``div_sync`` pulse, as the interface document describes.
      - Skew at FF (ps)
      - Limit (ps)
    * - ``clk_core``
-     - 375.3
-     - 33.8
-     - 244.1
-     - 24.0
+     - 346.9
+     - 27.0
+     - 227.2
+     - 17.9
      - 350, skew 80
    * - ``clk_link``
-     - 359.7
-     - 7.7
-     - 232.4
-     - 2.3
+     - 343.9
+     - 12.9
+     - 222.6
+     - 8.5
      - 420, skew 80
    * - ``clk_pkt``
-     - 363.1
-     - 27.7
-     - 236.3
-     - 19.6
+     - 343.7
+     - 6.1
+     - 223.6
+     - 7.1
      - 420, skew 80
    * - ``clk_ring``
-     - 315.3
-     - 2.7
-     - 208.9
-     - 3.6
+     - 277.3
+     - 2.1
+     - 182.3
+     - 1.9
      - skew 80
 
-The skew between the core tree and a divided tree at the crossing registers
-is at most 30.8 ps at SS (core to packet) and 26.0 ps at FF, in the
-functional mode, and at most 35.4 ps in the scan mode. The core tree misses
-its 350 ps limit by 25 ps at SS. The largest gated branch (the per-tag state,
-5,616 registers) sets that floor, and the divided trees are balanced to it.
-This item is open.
+The figures are those of the functional mode. The skew between the core tree
+and a divided tree at the crossing registers is at most 20.6 ps at SS (packet
+to core) and 14.2 ps at FF in the functional mode, and at most 15.9 ps in the
+scan mode. The core tree has 3.1 ps to spare at SS.
 
 Link edge for the PHY team
 --------------------------
@@ -139,8 +138,9 @@ Power
 -----
 
 With idle link words, no descriptors and the ring idle, standard-cell power
-is 1.160 mW against 20.589 mW in the sustained window of the workload run, a
-ratio of 5.6% (limit 15%). This was measured on the routed netlist of run
-``route_1`` at the typical corner by ``make idle-power``. The static IR-drop
+is 1.350 mW against 21.274 mW in the sustained window of the workload run, a
+ratio of 6.3% (limit 15%). This was measured on the routed netlist of run
+``release`` at the typical corner by ``make idle-power``. The static IR drop
+of that layout is 1.02% on VDD and 1.20% on VSS (sign-off ir). The static IR-drop
 limit of 3% per rail is the block's whole share; a chip grid above it must
 leave its own drop out of that figure.

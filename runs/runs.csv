@@ -7,3 +7,6 @@ release,2026-12-20,eco (failed),,,,,7,,commit b7e3ada; ECO incremental route lef
 route_4,2026-12-20,gds,63.9,0.0,0.2,0,0,11852.3,every output buffered; routing closed on the second seed; clock report fails core insertion 376 ps at SS
 route_5,2026-12-20,gds,92.1,0.0,-0.6,2,0,11838.2,scan outputs buffered by placement; full route after the ECO left one scan hold miss at FF
 route_6,2026-12-20,gds,89.7,0.0,3.3,2,0,11839.1,ECO hold margin 3 ps; build/final; sign-off slack and clocks pass; clock report fails core insertion 371 ps at SS
+r7,2026-12-20,gds,117.9,0.0,3.9,2,0,12054.0,clock pins at the edge centres; macro and denser grid straps; clock report fails core insertion 365.6 ps at SS
+r8,2026-12-20,gds,72.0,0.0,5.5,1,0,11906.1,root buffers BUFx24; gates ICGx4; leaf clusters of 30; signals on M2 to M7; clock report passes (core 346.9 ps at SS)
+release,2026-12-20,gds,78.4,0.0,4.3,1,0,11906.1,commit f53deb8; whole sign-off with --record failed only on four stale pending rows; IR 1.20%; clock report passes
