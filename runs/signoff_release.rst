@@ -60,4 +60,14 @@ chains, the four-state reset check on the RTL and the netlist, idle power
 6.3% (1.350 mW against 21.274 mW), and SLVT share 0.93%.
 
 The rows were then removed and ``runs/signoff.csv`` committed (commit
-ca9c040), and the whole run was started again to judge the record.
+ca9c040), and ``make signoff RUN=release`` ran again on the same build. The
+whole sign-off run took 32 minutes and passed::
+
+    PASS  crossings    8 of 8 items passed, 158 s
+    PASS  drc          3 of 3 items passed, 913 s
+    PASS  ir           2 of 2 items passed, 1265 s
+    PASS  routing      5 of 5 items passed, 1894 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS kumasi_tsq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The own checks passed again after it (``own-checks: PASS``).
