@@ -32,7 +32,7 @@ that fails without its fix. The status column gives the latest run of each check
        clock.
      - ``bursts`` (idle gaps before bursts, first descriptor of each burst
        checked)
-     - passes (commit 0a16ae6)
+     - passes (sign-off bench, run release)
    * - R2
      - Every profile dependent, with round trips of 600 ns and 300 ns. First
        responses bunch, second requests hold both link slots for 60 packet
@@ -44,7 +44,7 @@ that fails without its fix. The status column gives the latest run of each check
        specification derives the spread under which full rate holds.
      - ``mixed`` (round trips 100 ns to 600 ns) and ``workload``, both on
        ``packets_per_kcycle``, and ``exhaustion`` beyond the bound
-     - passes, 1000 per 1,000 (commit 0a16ae6)
+     - passes, 1000 per 1,000 (sign-off bench, run release)
    * - R3
      - A packet with no second search reuses a ROB entry whose second half
        still holds an earlier packet's valid second-search hits, and the
@@ -53,7 +53,7 @@ that fails without its fix. The status column gives the latest run of each check
      - A completion with no second search writes both halves, the second
        with its valid bits clear.
      - ``bursts`` (a dependent and then a plain packet on every ROB entry)
-     - passes (commit 0a16ae6)
+     - passes (sign-off bench, run release)
    * - R4
      - Two first responses of dependent packets and one allocation in one
        packet cycle need five tag-context accesses in four slots.
@@ -61,7 +61,8 @@ that fails without its fix. The status column gives the latest run of each check
      - The stage bit is kept in the per-tag flops, and the tag context is
        written only at allocation (2 reads, 1 write).
      - ``matcher_pipeline`` model, ``workload``
-     - passes (commit 0a16ae6)
+     - passes (``workload`` in sign-off bench, run release; model at commit
+       0a16ae6)
    * - R5
      - An out-of-phase ``div_sync`` repeats a phase for extra core cycles.
        Phase-keyed events repeat: a descriptor takes two tags, results are
@@ -71,7 +72,7 @@ that fails without its fix. The status column gives the latest run of each check
        and every macro ``ce_in`` (extended by S5). ``STATUS[0]`` records the
        pulse.
      - ``phase`` (pulses at each out-of-phase position under full traffic)
-     - passes (commit 0a16ae6)
+     - passes (sign-off bench, run release)
    * - R6
      - ``rst_n`` in mid-traffic clears the tags. An answer to a request sent
        before the reset arrives 300 ns after the release with a matching
@@ -81,7 +82,7 @@ that fails without its fix. The status column gives the latest run of each check
        dropped (length fixed by S1).
      - ``resets`` (``rst_n`` in mid-traffic with late answers to earlier
        requests, then a descriptor in the first cycle after the drain)
-     - passes (commit 0a16ae6)
+     - passes (sign-off bench, run release)
    * - R7
      - Four sends use every value of a 2-bit generation. A tag freed after
        four timeouts is reused, or its second search sent, with the first
@@ -103,7 +104,7 @@ that fails without its fix. The status column gives the latest run of each check
        drain.
      - ``ring`` (``rst_ring_n`` in mid-command), ``resets`` (``rst_n`` in
        mid-command)
-     - passes (commit 0a16ae6)
+     - passes (sign-off bench, run release)
    * - R9
      - ``rst_n`` kept the registers, so after power-up ``TIMEOUT`` is random.
        A gate-level run from a random start resends every packet, and the
@@ -173,7 +174,7 @@ that fails without its fix. The status column gives the latest run of each check
      - Utilization stays at 52%, counted with the macro halos, and a column
        taller than the core is restacked.
      - ``floorplan check`` (CI: macro fit, utilization, pin sides)
-     - passes (run bufscan, commit b7e3ada)
+     - passes, 51.96% at 1:1.501 (run release)
    * - R16
      - Separate synchronizers release ``rst_n`` in the core, link and packet
        domains up to two packet cycles apart.
@@ -219,7 +220,7 @@ that fails without its fix. The status column gives the latest run of each check
        recover after the release.
      - ``resets`` (``rst_link_n`` held 5 us under traffic, no search
        abandoned)
-     - passes (commit 0a16ae6)
+     - passes (sign-off bench, run release)
    * - S4
      - After ``rst_n`` software restores the registers. One write waits for
        the core during the drain and a second arrives 100 ns later. The node
@@ -231,7 +232,7 @@ that fails without its fix. The status column gives the latest run of each check
        gets busy and leaves the held one intact.
      - ``resets`` and the bring-up of every run (a command held through the
        drain, then busy replies), ``ring``
-     - passes (commit 0a16ae6)
+     - passes (sign-off bench, run release)
    * - S5
      - ``phase_valid`` stopped only phase-decoded enables and ``ce_in``. A
        response whose macro read falls in a held cycle meets the previous
