@@ -71,3 +71,16 @@ whole sign-off run took 32 minutes and passed::
     SIGNOFF PASS kumasi_tsq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The own checks passed again after it (``own-checks: PASS``).
+
+Rebuild from a clean clone
+--------------------------
+
+``make signoff`` on a fresh clone of commit 9df988b, with an empty ``HOME``
+and an empty build folder, rebuilt the layout (its DEF is byte for byte that
+of run ``release``), and ended with the same verdict and own checks::
+
+    SIGNOFF PASS kumasi_tsq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    own-checks: PASS
+
+``.ci/run`` on a clean clone of the same commit ended with
+``ci: 7 passed, 0 failed`` in about 10 minutes.
