@@ -16,12 +16,12 @@ SLOW_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
 MACRO_LIBS := $(foreach macro,fakeram_256x64 fakeram_256x128 fakeram7_64x256 fakeram7_128x64,\
 	$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
-# Synthesis of the RTL file list, with the functional constraints
-$(SYNTH_DIR)/kumasi_tsq.v: rtl/files.f $(RTL_SOURCES) $(CONSTRAINTS) tools/synth.tcl
+# Synthesis of the release's RTL file list, with the functional constraints
+$(SYNTH_DIR)/kumasi_tsq.v: $(RTL_LIST) $(RTL_SOURCES) $(CONSTRAINTS) tools/synth.tcl
 	@echo "synthesis: $(SYNTH_DIR)"
 	@mkdir -p $(SYNTH_DIR)
 	@/usr/bin/time -f 'synthesis: %e s, %M KB' -o $(SYNTH_DIR)/synth.time \
-		env SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH) tools/synth.tcl rtl/files.f $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 \
+		env SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH) tools/synth.tcl $(RTL_LIST) $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 \
 		|| { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@cat $(SYNTH_DIR)/synth.time
 	@grep -E 'FLOW-04[0-6]|^synth:' $(SYNTH_DIR)/synth.log
@@ -50,7 +50,7 @@ $(EQ_DIR)/pass: $(LAYOUT_DIR)/place.odb
 	@echo "equivalence: reference from the RTL"
 	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	@$(SYNTH) ref --top kumasi_tsq $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
-		--findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v -f rtl/files.f > $(EQ_DIR)/ref.log 2>&1 \
+		--findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v -f $(RTL_LIST) > $(EQ_DIR)/ref.log 2>&1 \
 		|| { tail -20 $(EQ_DIR)/ref.log; exit 1; }
 	@echo "equivalence: placed netlist without the scan outputs"
 	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
