@@ -13,7 +13,23 @@ RUN_DIR := $(BUILD_DIR)/$(RUN)
 SYNTH_DIR := $(RUN_DIR)/synth
 LAYOUT_DIR := $(RUN_DIR)/layout
 
-RTL_SOURCES := $(shell cat rtl/files.f 2>/dev/null)
+# Releases. Release 1.0 is built from rtl/ and tb/ by the whole flow (RELEASE=1.0, run release).
+# Release 1.1 (the default) is an ECO on the routed layout of 1.0: its RTL and testbench changes are
+# the patches in eco/, applied to copies under build/eco/src (eco/eco.mk).
+RELEASE ?= 1.1
+BASE_RUN := release
+ECO_RUN := release_1_1
+ECO_SRC := $(BUILD_DIR)/eco/src
+ifeq ($(RELEASE),1.0)
+SRC_ROOT := .
+RTL_LIST := rtl/files.f
+else ifeq ($(RELEASE),1.1)
+SRC_ROOT := $(ECO_SRC)
+RTL_LIST := $(ECO_SRC)/files.f
+else
+$(error RELEASE is 1.0 or 1.1, not $(RELEASE))
+endif
+RTL_SOURCES := $(shell cat $(RTL_LIST) 2>/dev/null)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 LAYOUT_SETTINGS := flow/config.tcl flow/load.tcl
 
@@ -58,9 +74,12 @@ $(LAYOUT_DIR)/route_global.odb: $(LAYOUT_DIR)/cts.odb flow/global_route.tcl
 	$(call layout_stage,global_route)
 	@cat $(LAYOUT_DIR)/route_global_timing.rpt
 
+# The ECO run of release 1.1 takes its routed stage from the patch of the base layout instead
+ifneq ($(RUN),$(ECO_RUN))
 $(LAYOUT_DIR)/route.odb: $(LAYOUT_DIR)/route_global.odb flow/route.tcl
 	$(call layout_stage,route)
 	@cat $(LAYOUT_DIR)/route_timing.rpt
+endif
 
 # The ECO stage repairs what extracted parasitics still show. ECO_SPEF_DIR may name a folder of
 # sign-off parasitics of this layout (SS.spef, FF.spef) to repair against instead.
@@ -164,22 +183,24 @@ BENCH_DIR := $(BUILD_DIR)/own/bench
 BENCH_CHECKS := gate-watch error-registers
 .PHONY: $(BENCH_CHECKS) bench-checks
 
-gate-watch: $(RTL_SOURCES) tb/tsq_tb.sv tb/tsq_tb_ref.sv tb/tsq_gate_watch.sv
+BENCH_FILES := $(SRC_ROOT)/tb/tsq_tb_ref.sv $(SRC_ROOT)/tb/tsq_tb.sv
+
+gate-watch: $(RTL_LIST) $(RTL_SOURCES) $(BENCH_FILES) $(SRC_ROOT)/tb/tsq_gate_watch.sv
 	@mkdir -p $(BENCH_DIR)
 	@for test in workload phase; do \
 		echo "gate-watch: $$test run, log in $(BENCH_DIR)/gate_watch_$$test.log"; \
-		$(SIM_RUN) --top tsq_tb -f rtl/files.f models/*.v tb/tsq_tb_ref.sv tb/tsq_tb.sv tb/tsq_gate_watch.sv \
+		$(SIM_RUN) --top tsq_tb -f $(RTL_LIST) models/*.v $(BENCH_FILES) $(SRC_ROOT)/tb/tsq_gate_watch.sv \
 			+test=$$test +period_ns=1.25 > $(BENCH_DIR)/gate_watch_$$test.log 2>&1 \
 			&& grep -q '^BENCH PASS' $(BENCH_DIR)/gate_watch_$$test.log \
 			|| { grep -E 'gate watch|BENCH' $(BENCH_DIR)/gate_watch_$$test.log | tail -5; echo "gate-watch: FAIL $$test"; exit 1; }; \
 		grep -E 'gate watch:' $(BENCH_DIR)/gate_watch_$$test.log | tail -1; \
 	done; echo "gate-watch: PASS"
 
-error-registers: rtl/tsq_config.sv tb/tsq_config_tb.sv
+error-registers: $(RTL_LIST) $(SRC_ROOT)/tb/tsq_config_tb.sv
 	@mkdir -p $(BENCH_DIR)
 	@echo "error-registers: unit test of tsq_config, log in $(BENCH_DIR)/error_registers.log"
-	@$(SIM_RUN) --top tsq_config_tb rtl/tsq_pkg.sv rtl/tsq_clock_gate.sv rtl/tsq_sync2.sv rtl/tsq_config.sv \
-		models/asap7_cells.v tb/tsq_config_tb.sv > $(BENCH_DIR)/error_registers.log 2>&1 \
+	@$(SIM_RUN) --top tsq_config_tb $(addprefix $(SRC_ROOT)/rtl/,tsq_pkg.sv tsq_clock_gate.sv tsq_sync2.sv tsq_config.sv) \
+		models/asap7_cells.v $(SRC_ROOT)/tb/tsq_config_tb.sv > $(BENCH_DIR)/error_registers.log 2>&1 \
 		&& grep -q '^BENCH PASS' $(BENCH_DIR)/error_registers.log \
 		|| { tail -5 $(BENCH_DIR)/error_registers.log; echo "error-registers: FAIL"; exit 1; }
 	@echo "error-registers: PASS"
@@ -231,22 +252,26 @@ own-checks:
 # Rebuild everything from the sources to GDS and the hand-off views, then run the sign-off
 # command, the clock and hold reports, the floorplan check on the finished layout, the own checks,
 # the bench checks and the exception list, and write the hand-off set. Every one of them runs, and
-# the target fails at the end naming each that failed.
-# Use a fresh RUN (release by default for this target). SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv.
-.PHONY: signoff
-signoff: RUN := $(if $(filter command line,$(origin RUN)),$(RUN),release)
-signoff:
-	$(MAKE) --no-print-directory final views picture RUN=$(RUN)
+# the target fails at the end naming each that failed. make signoff signs off the release that
+# RELEASE names: 1.0 here, 1.1 in eco/eco.mk.
+# Use a fresh RUN (release by default for 1.0). SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+.PHONY: signoff signoff-1.0
+signoff: signoff-$(RELEASE)
+
+signoff-1.0: RUN := $(if $(filter command line,$(origin RUN)),$(RUN),$(BASE_RUN))
+signoff-1.0:
+	$(MAKE) --no-print-directory final views picture RUN=$(RUN) RELEASE=1.0
 	@failed=""; \
 	signoff run signoff/kumasi_tsq.toml -D run=$(RUN) --out $(BUILD_DIR)/signoff-$(RUN) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
-	$(MAKE) --no-print-directory clock-report RUN=$(RUN) || failed="$$failed clock-report"; \
-	$(MAKE) --no-print-directory hold-report RUN=$(RUN) || failed="$$failed hold-report"; \
-	$(MAKE) --no-print-directory check-floorplan RUN=$(RUN) FLOORPLAN_CHECK_DEF=$(BUILD_DIR)/$(RUN)/final/kumasi_tsq.def \
+	$(MAKE) --no-print-directory clock-report RUN=$(RUN) RELEASE=1.0 || failed="$$failed clock-report"; \
+	$(MAKE) --no-print-directory hold-report RUN=$(RUN) RELEASE=1.0 || failed="$$failed hold-report"; \
+	$(MAKE) --no-print-directory check-floorplan RUN=$(RUN) RELEASE=1.0 FLOORPLAN_CHECK_DEF=$(BUILD_DIR)/$(RUN)/final/kumasi_tsq.def \
 		|| failed="$$failed check-floorplan"; \
-	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
-	$(MAKE) --no-print-directory bench-checks || failed="$$failed bench-checks"; \
-	$(MAKE) --no-print-directory check-exceptions || failed="$$failed check-exceptions"; \
-	$(MAKE) --no-print-directory handoff RUN=$(RUN) || failed="$$failed handoff"; \
+	$(MAKE) --no-print-directory own-checks RELEASE=1.0 || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory bench-checks RELEASE=1.0 || failed="$$failed bench-checks"; \
+	$(MAKE) --no-print-directory check-exceptions RELEASE=1.0 || failed="$$failed check-exceptions"; \
+	$(MAKE) --no-print-directory handoff RUN=$(RUN) RELEASE=1.0 || failed="$$failed handoff"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL$$failed"; exit 1; fi; \
 	echo "signoff: PASS, sign-off command, clock and hold reports, floorplan check, own checks, bench checks, exception list and hand-off set"
+
+include eco/eco.mk
