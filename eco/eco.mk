@@ -39,7 +39,7 @@ $(LAYOUT_DIR)/patch_cells.tcl: $(SYNTH_DIR)/kumasi_tsq.v $(BUILD_DIR)/$(BASE_RUN
 		$(BASE_LAYOUT)/finish.v scripts/eco_patch.py
 	@mkdir -p $(LAYOUT_DIR)
 	python3 scripts/eco_patch.py --old $(BUILD_DIR)/$(BASE_RUN)/synth/kumasi_tsq.v --new $(SYNTH_DIR)/kumasi_tsq.v \
-		--layout $(BASE_LAYOUT)/finish.v --lef $(ECO_LEFS) --lib-dir $(PLATFORM_DIR)/lib/NLDM --prefix eco11 \
+		--layout $(BASE_LAYOUT)/finish.v --lef $(ECO_LEFS) --lib-dir $(PLATFORM_DIR)/lib/NLDM --inserted 'scan_out*' --prefix eco11 \
 		--tcl $@ --summary $(LAYOUT_DIR)/patch_summary.json
 
 $(LAYOUT_DIR)/route.odb: $(LAYOUT_DIR)/base.odb $(LAYOUT_DIR)/patch_cells.tcl flow/patch.tcl

@@ -2,21 +2,24 @@
 """Functional patch of a routed layout from two synthesised netlists.
 
 The old netlist is the synthesis that the routed layout was built from, the new one the
-synthesis of the changed RTL. Every net of both is given a structural hash: a register, macro,
-clock gate, input port or tie cell starts a cone, and a gate's hash is its function (the cell
-without drive strength and threshold flavour) over the hashes of its inputs. A register input,
-macro input, clock gate input or output port whose hash differs between the netlists is a
-changed endpoint.
+synthesis of the changed RTL, and the layout netlist is written from the routed database. All
+three are simulated over 4,096 random states: every register, macro and input port starts a cone
+with a value drawn from its name, and every gate takes its Liberty function. A register input,
+macro input, clock gate input or output port whose value differs between the new netlist and the
+layout is a changed endpoint, and the old netlist must agree with the layout on that list.
 
-For each changed endpoint the new netlist's cone is copied into the layout back to the nets that
-the layout already has: a net whose hash the old netlist also has, found by the old net's name in
-the layout, or the output of a register, macro or clock gate of the same name. Gates above that
-frontier are new. The script writes a Tcl file that creates the new gates and nets and moves
-each changed endpoint onto its new net. The layout stage sources it, sweeps the gates left
-without a load and places and routes what is new.
+For each changed endpoint the new netlist's cone is copied into the layout back to nets that the
+layout already has: a net with the same value (or its complement, through a new inverter), or
+the output of a register, macro or input port of the same name. Only values that neither nearly
+always nor nearly never hold are matched this way. A register whose clock changed takes the
+clock leaf of the nearest register that has the new clock. The script writes a Tcl file that
+creates the new gates and nets and moves each changed pin; the layout stage sources it, sweeps
+the gates left without a load, and places and routes what is new. The layout is then proved
+equal to the new netlist by the sign-off's equivalence check.
 
 Register names match between the netlists once the register type that synthesis appends to the
-name ("$_SDFF_PP0_" and the like) is removed. Gate and net names do not match.
+name ("$_SDFF_PP0_" and the like) is removed. Gate and net names do not match, and the layout's
+repair renames and inverts nets, so no net is matched by name.
 """
 
 import argparse
@@ -281,6 +284,8 @@ def signatures(netlist, functions):
         if inst == "<port>":
             return random_word("port", pin)
         master = netlist.insts[inst][0]
+        if master.startswith("ICG"):
+            return None
         if netlist.is_sequential(inst):
             return random_word("sequential", REGISTER_TYPE.sub("", inst), pin)
         if master.startswith("TIEHI"):
@@ -309,6 +314,11 @@ def signatures(netlist, functions):
                 stack.extend(pending)
                 continue
             master = netlist.insts[inst][0]
+            if master.startswith("ICG"):
+                # a gated clock follows its source and enables, so copies of one gate agree
+                values[net] = random_word("gate", tuple(values[n] for _, n in netlist.inputs_of(inst)))
+                stack.pop()
+                continue
             if master not in functions or pin not in functions[master]:
                 raise SystemExit(f"eco_patch: no function for {master}/{pin}")
             scope = {p: values[n] for p, n in netlist.inputs_of(inst)}
@@ -341,6 +351,8 @@ def main():
     parser.add_argument("--layout", required=True, help="netlist written from the routed layout")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files")
     parser.add_argument("--lib-dir", required=True, help="folder of the cells' Liberty files, for their functions")
+    parser.add_argument("--inserted", nargs="*", default=[],
+                        help="output ports that the layout adds or rewires (such as scan outputs), not compared")
     parser.add_argument("--prefix", default="eco", help="prefix of the new instances and nets")
     parser.add_argument("--tcl", required=True, help="Tcl patch to write")
     parser.add_argument("--summary", required=True, help="JSON summary to write")
@@ -353,9 +365,10 @@ def main():
     old_hash = hash_nets(old)
     new_hash = hash_nets(new)
     functions = read_functions(args.lib_dir)
-    print(f"eco_patch: simulating {WIDTH} random states of both netlists")
+    print(f"eco_patch: simulating {WIDTH} random states of the three netlists")
     old_value = signatures(old, functions)
     new_value = signatures(new, functions)
+    layout_value = signatures(layout, functions)
 
     # Registers that the new netlist adds or drops
     added = sorted(set(new.sequential) - set(old.sequential))
@@ -364,37 +377,66 @@ def main():
         raise SystemExit(f"eco_patch: registers added {added[:5]} or removed {removed[:5]}: "
                          "this script moves cones only, and a register change needs its own step")
 
-    # Layout registers by name without type
+    # Layout registers, macros and gates by name without type
     layout_seq = {}
     for name, (master, pins) in layout.insts.items():
         if SEQUENTIAL.match(master):
             layout_seq.setdefault(REGISTER_TYPE.sub("", name), name)
 
-    old_points = endpoints(old)
-    new_points = endpoints(new)
+    import fnmatch
+    def compared(points):
+        return {point: net for point, net in points.items()
+                if not (point[0] == "<port>" and any(fnmatch.fnmatchcase(point[1], p) for p in args.inserted))}
+    old_points = compared(endpoints(old))
+    new_points = compared(endpoints(new))
     if set(old_points) != set(new_points):
         raise SystemExit("eco_patch: the netlists differ in their endpoints: "
                          f"{sorted(set(old_points) ^ set(new_points))[:5]}")
-    # An endpoint changes where its function over the random states differs. Synthesis of the new
-    # RTL restructures logic far from the change, so the structure alone would name thousands.
+
+    def layout_point(point):
+        """The layout's net at an endpoint of the new netlist."""
+        base, pin = point
+        if base == "<port>":
+            return pin
+        inst = layout_seq.get(base)
+        if inst is None:
+            raise SystemExit(f"eco_patch: {base} is not in the layout")
+        net = layout.insts[inst][1].get(pin)
+        if net is None:
+            raise SystemExit(f"eco_patch: {inst}/{pin} is not connected in the layout")
+        return net
+
+    # An endpoint changes where its function over the random states differs from the layout's.
+    # Synthesis of the new RTL restructures logic far from the change, and the layout's repair
+    # renames and inverts nets, so neither structure nor net names can be trusted.
     changed = sorted(point for point in new_points
-                     if new_value.get(new_points[point]) != old_value.get(old_points[point]))
+                     if new_value.get(new_points[point]) != layout_value.get(layout_point(point)))
+    rtl_changed = sorted(point for point in new_points
+                         if new_value.get(new_points[point]) != old_value.get(old_points[point]))
     restructured = sum(1 for point in new_points
                        if new_hash.get(new_points[point]) != old_hash.get(old_points[point]))
-    print(f"eco_patch: {len(new_points)} endpoints, {restructured} with a new structure, {len(changed)} with a new function")
+    print(f"eco_patch: {len(new_points)} endpoints, {restructured} synthesised anew, "
+          f"{len(rtl_changed)} with a new function against the old synthesis, {len(changed)} against the layout")
+    if changed != rtl_changed:
+        raise SystemExit(f"eco_patch: the layout and the old synthesis disagree on endpoints "
+                         f"{sorted(set(changed) ^ set(rtl_changed))[:5]}")
     clock_pins = {"CLK"}
     changed_clocks = [p for p in changed if p[1] in clock_pins]
     changed_data = [p for p in changed if p[1] not in clock_pins]
 
-    # Old nets by structure and by function, kept only where the layout still has a net of that
-    # name. Only functions that few others share are matched by value.
-    old_by_hash = {}
-    old_by_value = {}
-    for net, value in old_hash.items():
-        if net in layout.driver or net in layout.loads:
-            old_by_hash.setdefault(value, net)
-            if telling(old_value[net]):
-                old_by_value.setdefault(old_value[net], net)
+    # Layout nets by function, only for functions that few others share. A buffered signal is
+    # taken at the root of its buffers.
+    def buffered(net):
+        driver = layout.driver.get(net)
+        if driver is None or driver[0] == "<port>":
+            return False
+        return function_of(layout.insts[driver[0]][0]) in BUFFERS
+
+    layout_by_value = {}
+    for net in sorted(layout_value, key=lambda n: (buffered(n), n)):
+        value = layout_value[net]
+        if telling(value):
+            layout_by_value.setdefault(value, net)
 
     def layout_output(inst_base, pin):
         inst = layout_seq.get(inst_base)
@@ -427,7 +469,6 @@ def main():
         """Name of the layout net that carries the new netlist's net."""
         if net in built:
             return built[net]
-        value = new_hash[net]
         driver = new.driver.get(net)
         if driver is None:
             raise SystemExit(f"eco_patch: net {net} of the new netlist has no driver")
@@ -436,16 +477,13 @@ def main():
             result = layout_port_input(pin)
         elif new.is_sequential(inst):
             result = layout_output(REGISTER_TYPE.sub("", inst), pin)
-        elif value in old_by_hash:
-            result = old_by_hash[value]
+        elif new_value[net] in layout_by_value:
+            result = layout_by_value[new_value[net]]
             reused[result] = net
-        elif new_value[net] in old_by_value:
-            result = old_by_value[new_value[net]]
-            reused[result] = net
-        elif telling(new_value[net]) and (~new_value[net] & MASK) in old_by_value:
+        elif telling(new_value[net]) and (~new_value[net] & MASK) in layout_by_value:
             counter[0] += 1
             result = f"{args.prefix}_net_{counter[0]}"
-            source = old_by_value[~new_value[net] & MASK]
+            source = layout_by_value[~new_value[net] & MASK]
             reused[source] = net
             new_nets.append(result)
             new_cells.append({"name": f"{args.prefix}_cell_{counter[0]}", "master": INVERTER, "from": "inverse of " + net,
