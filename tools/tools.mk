@@ -127,9 +127,9 @@ endef
 define port_timing
 	@cd $(LAYOUT_DIR) && status=0; for corner in slow fast; do \
 		RUN_DIR=$(abspath $(LAYOUT_DIR)) PNR_THREADS=$(OTHER_THREADS) FLOW_SDC=$(abspath $(SYNTH_DIR))/kumasi_tsq.sdc \
-		PORT_CORNER=$$corner \
+		PORT_CORNER=$$corner PORT_TIMER_HOOK=$(CURDIR)/tools/timer_settings.tcl \
 		$(PNR) -exit -no_init -threads $(OTHER_THREADS) $(CURDIR)/scripts/port_timing.tcl > port_timing_$$corner.log 2>&1; \
-		result=$$?; grep -E '^port timing: (finish|parasitics|[0-9]+ rows|FAIL)' port_timing_$$corner.log; \
+		result=$$?; grep -E '^port timing: (finish|parasitics|timer|[0-9]+ rows|FAIL)' port_timing_$$corner.log; \
 		if [ $$result -ne 0 ]; then status=1; \
 		grep -q '^port timing: FAIL' port_timing_$$corner.log || tail -3 port_timing_$$corner.log; fi; done; \
 		if [ $$status -ne 0 ]; then echo "port timing: FAIL in a layout session, see port_timing_*.log"; exit 1; fi; \
