@@ -9,9 +9,11 @@ CORNERS = {"slow": "SS", "fast": "FF"}
 MODES = ["func", "scan"]
 CHECKS = ["setup", "hold"]
 STATUSES = {"timed", "no_path", "max_delay"}
-FIELDS = ["edge", "bus", "direction", "ports", "mode", "corner", "check", "status", "figure", "limit", "margin",
-          "slack", "external", "cycle", "reference", "offset", "port", "other", "paths"]
-NUMBERS = ["figure", "limit", "margin", "slack", "external", "cycle", "offset"]
+FIELDS = ["edge", "bus", "direction", "ports", "mode", "corner", "check", "status", "figure", "external", "cycle",
+          "uncertainty", "clock", "anchor", "reference", "offset", "slack", "port", "other", "paths"]
+NUMBERS = ["figure", "external", "cycle", "uncertainty", "offset", "slack"]
+PIN_FIELDS = ["mode", "corner", "check", "port", "other", "figure", "slack", "uncertainty"]
+LATENCY_FIELDS = ["mode", "corner", "clock", "anchor", "count", "early", "late"]
 EDGE_NAMES = {"link": "Link edge", "packet": "Packet edge", "ring": "Ring edge", "south": "South edge"}
 
 # Every bus of these edges must have a window in the functional mode
@@ -25,7 +27,7 @@ class Failure(Exception):
 
 
 def read_table(path, corner):
-    """Run line and rows written by one session of port_timing.tcl"""
+    """Run line, rows and clock latencies written by one session of port_timing.tcl"""
     if not os.path.exists(path):
         raise Failure(f"no table {path}")
     with open(path) as handle:
@@ -37,10 +39,27 @@ def read_table(path, corner):
         raise Failure(f"{path} does not name the {corner} corner in its run line")
     if not lines[-1].startswith("end\t"):
         raise Failure(f"{path} was not finished")
-    rows = {}
+    rows, latencies, pins = {}, {}, 0
     for number, line in enumerate(lines[1:-1], start=2):
         fields = line.split("\t")
-        if fields[0] != "row" or len(fields) != len(FIELDS) + 1:
+        kind = fields[0]
+        if kind == "pin" and len(fields) == len(PIN_FIELDS) + 1:
+            pins += 1
+            continue
+        if kind == "latency" and len(fields) == len(LATENCY_FIELDS) + 1:
+            latency = dict(zip(LATENCY_FIELDS, fields[1:]))
+            try:
+                latency["count"] = int(latency["count"])
+                latency["early"] = float(latency["early"])
+                latency["late"] = float(latency["late"])
+            except ValueError:
+                raise Failure(f"{path} line {number} has a latency that is not a number") from None
+            if latency["corner"] != corner or latency["count"] < 1:
+                raise Failure(f"{path} line {number} has a latency of another corner or of no register")
+            latency["mean"] = (latency["early"] + latency["late"]) / 2
+            latencies[(latency["mode"], latency["clock"])] = latency
+            continue
+        if kind != "row" or len(fields) != len(FIELDS) + 1:
             raise Failure(f"{path} line {number} is not a whole row")
         row = dict(zip(FIELDS, fields[1:]))
         if row["corner"] != corner or row["mode"] not in MODES or row["check"] not in CHECKS \
@@ -56,21 +75,23 @@ def read_table(path, corner):
         if key in rows:
             raise Failure(f"{path} line {number} repeats {' '.join(key)}")
         rows[key] = row
-    count = lines[-1].split("\t")[1]
-    if not count.isdigit() or int(count) != len(rows):
-        raise Failure(f"{path} ends with {count} rows but holds {len(rows)}")
-    return run, rows
+    counts = lines[-1].split("\t")[1:]
+    if len(counts) != 2 or not all(count.isdigit() for count in counts) \
+            or (int(counts[0]), int(counts[1])) != (len(rows), pins):
+        raise Failure(f"{path} ends with {' and '.join(counts)} but holds {len(rows)} rows and {pins} pins")
+    return run, rows, latencies
 
 
 def read_both(layout_dir):
-    """Rows of both corners by edge, bus, mode and check"""
-    runs, tables = {}, {}
+    """Rows of both corners by edge, bus, mode and check, with the latency each counts with"""
+    runs, tables, latencies = {}, {}, {}
     for corner in CORNERS:
         path = os.path.join(layout_dir, f"port_timing_{corner}.tsv")
-        runs[corner], tables[corner] = read_table(path, corner)
+        runs[corner], tables[corner], latencies[corner] = read_table(path, corner)
         print(f"port timing: {len(tables[corner])} rows from {path}")
-    if runs["slow"][1:] != runs["fast"][1:]:
-        raise Failure("the two corners read different layouts or constraints")
+    slow, fast = runs["slow"], runs["fast"]
+    if slow[1] != fast[1] or slow[3:] != fast[3:] or os.path.dirname(slow[2]) != os.path.dirname(fast[2]):
+        raise Failure("the two corners read different layouts, parasitics or constraints")
     if set(tables["slow"]) != set(tables["fast"]):
         raise Failure("the two corners hold different buses")
     for edge, bus in {key[:2] for key in tables["slow"]}:
@@ -79,13 +100,26 @@ def read_both(layout_dir):
                 if (edge, bus, mode, check) not in tables["slow"]:
                     raise Failure(f"no {mode} {check} row for {bus}")
 
-    # Both corners see the same budgets, and the windowed buses are timed
+    # Both corners see the same budgets from the same pin, and the windowed buses are timed
     for key, slow in tables["slow"].items():
         fast = tables["fast"][key]
         if slow["status"] != fast["status"]:
             raise Failure(f"{' '.join(key)} is {slow['status']} at SS but {fast['status']} at FF")
-        if slow["status"] == "timed" and any(slow[name] != fast[name] for name in ("limit", "external", "cycle")):
-            raise Failure(f"{' '.join(key)} has other budgets at SS than at FF")
+        if slow["status"] != "timed":
+            continue
+        if any(slow[name] != fast[name] for name in ("external", "cycle", "clock", "anchor")) \
+                or pinned(slow) != pinned(fast):
+            raise Failure(f"{' '.join(key)} has other budgets or another clock pin at SS than at FF")
+        for corner in CORNERS:
+            row = tables[corner][key]
+            if pinned(row):
+                row["latency"] = 0.0
+            elif (row["mode"], row["clock"]) in latencies[corner]:
+                row["latency"] = latencies[corner][(row["mode"], row["clock"])]["mean"]
+            else:
+                raise Failure(f"no {CORNERS[corner]} latency of {row['clock']} in {row['mode']} for {key[1]}")
+            row["limit"] = limit(row)
+            row["margin"] = row["figure"] - row["limit"] if least_bound(row) else row["limit"] - row["figure"]
     for edge in EDGES:
         if not any(key[0] == edge for key in tables["slow"]):
             raise Failure(f"no bus on the {edge} edge")
@@ -96,7 +130,27 @@ def read_both(layout_dir):
     for (edge, bus, mode, check), row in sorted(tables["slow"].items()):
         if edge in WINDOWED_EDGES and mode == "func" and row["status"] != "timed":
             raise Failure(f"{bus} has no {check} window in func ({row['status']})")
-    return runs["slow"], tables
+    return runs["slow"], runs["fast"], tables, latencies
+
+
+def pinned(row):
+    """A budget that counts from the clock at the pin itself, not from a register's arrival"""
+    return row["reference"] == row["anchor"]
+
+
+def least_bound(row):
+    return row["direction"] == "output" and row["check"] == "hold"
+
+
+def limit(row):
+    """The budget's limit on the figure, moved from the mean arrival to the clock pin"""
+    latency = row["latency"]
+    if row["check"] == "setup":
+        base = row["cycle"] - row["external"]
+        return base + latency if row["direction"] == "output" else base - latency
+    if row["direction"] == "input":
+        return row["external"] + latency
+    return latency - row["external"]
 
 
 def figure_name(direction, check):
@@ -115,9 +169,8 @@ def whole(value):
     return f"{value:.0f}" if value == int(value) else f"{value:.1f}"
 
 
-def limit_text(direction, check, limit):
-    least = direction == "output" and check == "hold"
-    return f"at least {whole(limit)}" if least else f"at most {whole(limit)}"
+def limit_text(row):
+    return f"at least {number(row['limit'])}" if least_bound(row) else f"at most {number(row['limit'])}"
 
 
 def list_table(caption, header, rows):
@@ -149,28 +202,27 @@ def window_rows(tables, edge, buses, directions):
                 slow, fast = tables["slow"][key], tables["fast"][key]
                 if slow["status"] != "timed":
                     continue
-                direction = slow["direction"]
-                corner, worst = min(((CORNERS[name], tables[name][key]) for name in CORNERS),
+                name = figure_name(slow["direction"], check)
+                corner, worst = min(((CORNERS[corner], tables[corner][key]) for corner in CORNERS),
                                     key=lambda item: item[1]["margin"])
                 if worst["margin"] < 0:
-                    misses.append(f"{bus} {mode} {figure_name(direction, check)} at {corner}")
+                    misses.append(f"{bus} {mode} {name} at {corner}")
                 if least is None or worst["margin"] < least[0]:
-                    least = (worst["margin"], f"{bus} {mode} {figure_name(direction, check)} at {corner}")
-                rows.append([f"``{bus}``", mode, figure_name(direction, check), number(slow["figure"]),
-                             number(fast["figure"]), whole(slow["external"]),
-                             limit_text(direction, check, slow["limit"]),
-                             f"{number(worst['margin'])} ({corner})"])
-                print(f"port timing: {bus} {mode} {figure_name(direction, check)} SS {number(slow['figure'])} ps, "
-                      f"FF {number(fast['figure'])} ps, {limit_text(direction, check, slow['limit'])}, "
-                      f"margin {number(worst['margin'])} ps at {corner}")
+                    least = (worst["margin"], f"{bus} {mode} {name} at {corner}")
+                rows.append([f"``{bus}``", mode, name, number(slow["figure"]), number(fast["figure"]),
+                             limit_text(slow), limit_text(fast), f"{number(worst['margin'])} ({corner})"])
+                print(f"port timing: {bus} {mode} {name} SS {number(slow['figure'])} ps {limit_text(slow)}, "
+                      f"FF {number(fast['figure'])} ps {limit_text(fast)}, margin {number(worst['margin'])} ps "
+                      f"at {corner}")
     return rows, misses, least
 
 
-WINDOW_HEADER = ["Pins", "Mode", "Figure", "SS (ps)", "FF (ps)", "Budget (ps)", "Limit (ps)", "Margin (ps)"]
+WINDOW_HEADER = ["Pins", "Mode", "Figure", "SS (ps)", "FF (ps)", "Limit at SS (ps)", "Limit at FF (ps)",
+                 "Margin (ps)"]
 
 
 def reference_rows(tables, edges):
-    """Reference edge, cycle, budgets and latency of each edge and mode"""
+    """Clock pin, budgets and latency of each edge and mode"""
     rows = []
     for edge in edges:
         for mode in MODES:
@@ -179,34 +231,31 @@ def reference_rows(tables, edges):
                      for corner in CORNERS}
             if not timed["slow"]:
                 continue
-            references = {corner: sorted({row["reference"] for row in timed[corner]}) for corner in CORNERS}
-            if references["slow"] == references["fast"]:
-                reference = ", ".join(map(literal, references["slow"]))
-            else:
-                reference = " and ".join(f"{', '.join(map(literal, references[corner]))} ({CORNERS[corner]})"
-                                         for corner in CORNERS)
+            pins = sorted({row["anchor"] for row in timed["slow"]})
+            origins = sorted({budget_origin(row) for row in timed["slow"]})
             budgets = {}
             for row in timed["slow"]:
                 if row["check"] == "setup":
                     budgets.setdefault(row["direction"], set()).add(whole(row["external"]))
             latency = []
             for corner in CORNERS:
-                offsets = [row["offset"] for row in timed[corner]]
-                latency.append(f"{number(min(offsets))} to {number(max(offsets))}")
-            rows.append([EDGE_NAMES[edge], mode, reference,
+                values = sorted({number(row["latency"]) for row in timed[corner]})
+                latency.append(", ".join(values))
+            rows.append([EDGE_NAMES[edge], mode, ", ".join(f"``{pin}``" for pin in pins), ", ".join(origins),
                          ", ".join(sorted({whole(row["cycle"]) for row in timed["slow"]})),
                          ", ".join(sorted(budgets.get("input", {"none"}))),
                          ", ".join(sorted(budgets.get("output", {"none"}))), *latency])
     return rows
 
 
-def literal(reference):
-    clock, _, pin = reference.partition(" at ")
-    return f"``{clock}`` at ``{pin}``"
+def budget_origin(row):
+    if pinned(row):
+        return f"``{row['clock']}`` at ``{row['anchor']}``"
+    return f"mean arrival of ``{row['clock']}``"
 
 
-REFERENCE_HEADER = ["Edge", "Mode", "Reference edge", "Cycle (ps)", "Input budget (ps)", "Output budget (ps)",
-                    "Latency at SS (ps)", "Latency at FF (ps)"]
+REFERENCE_HEADER = ["Edge", "Mode", "Clock pin", "Budgets count from", "Cycle (ps)", "Input budget (ps)",
+                    "Output budget (ps)", "Latency at SS (ps)", "Latency at FF (ps)"]
 
 
 def untimed_rows(tables, edges):
@@ -233,47 +282,89 @@ def paragraph(text):
     return textwrap.fill(text, width=100, break_long_words=False, break_on_hyphens=False).split("\n") + [""]
 
 
-def method(run_name, run):
-    _, database, spef, func_sdc, scan_sdc = run
+def parasitics_text(slow_run, fast_run):
+    slow, fast = slow_run[2], fast_run[2]
+    if os.path.basename(slow) == "eco.spef":
+        return "the layout's own extracted parasitics (``eco.spef``)"
+    return (f"sign-off's extraction of the same layout (``{os.path.basename(slow)}`` and "
+            f"``{os.path.basename(fast)}`` in ``{display_path(os.path.dirname(slow))}``)")
+
+
+def display_path(path):
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    for base in (root, os.path.realpath(os.path.join(root, "build"))):
+        if path.startswith(base + os.sep):
+            prefix = "" if base == root else "build/"
+            return prefix + os.path.relpath(path, base)
+    return path
+
+
+def method(run_name, slow_run, fast_run):
+    _, database, _, func_sdc, scan_sdc = slow_run
     return paragraph(
-        f"The figures come from the timer on ``{os.path.basename(database)}`` of run ``{run_name}``, with the "
-        f"routed parasitics of ``{os.path.basename(spef)}`` and the constraints of both modes (the run's "
+        f"The figures come from the timer on ``{os.path.basename(database)}`` of run ``{run_name}``, with "
+        f"{parasitics_text(slow_run, fast_run)} and the constraints of both modes (the run's "
         f"``{os.path.basename(func_sdc)}`` in func and ``{os.path.basename(scan_sdc)}`` in scan). SS and FF were "
         "each timed in a layout session of their own, because a generated clock's latency mixes corners when both "
         "are loaded. Each figure is that of the worst bit of the bus, rising or falling, and each margin is the "
         "lesser of the two corners.") + paragraph(
-        "For an output you get the earliest and latest change after the reference edge, which is the data "
-        "arrival at the pin less the arrival of the edge at its reference point, with the pessimism of their "
-        "common clock path removed. For an input you get the setup and hold that the block needs around the "
-        "edge. They count from the point where the constraints apply the input delay, so they include the "
-        "driver that the constraints model on every input. A negative hold means that the input may change "
-        "before the edge.") + paragraph(
-        "Every mode counts from the reference edge of its own constraints, which the first table gives, so the "
-        "scan rows count from the shift clock and not from the functional edge. The limit is what the budget "
-        "leaves of the cycle. The latest change and the setup needed may take up the cycle less the maximum "
-        "budget, and the earliest change and the hold needed are held against the minimum budget. The margin is "
-        "the limit less the figure. Clock uncertainty is left out of it, so the timer's slack is the margin "
-        "less the uncertainty of the constraints. The latency is the arrival of the reference edge after the "
-        "edge at the block's clock pin, early to late. The constraints choose each mean-arrival reference pin "
-        "anew in every session, so sign-off's timer can count those edges from another pin.")
+        "For an output you get the earliest and latest change after the clock edge at the clock pin that the "
+        "first table names. For an input you get the setup and hold that the block needs around that edge. "
+        "They count from the point where the constraints apply the input delay, so they include the driver that "
+        "the constraints model on every input. A negative setup means that the input may arrive after the edge, "
+        "and a negative hold that it may change before the edge. Every mode counts from the edge of its own "
+        "constraints, so the scan rows count from the shift clock at ``clk_core``.") + paragraph(
+        "The constraints give most budgets against a clock at its mean arrival, which is the mean over the "
+        "clock's flip-flops of the midpoint between early and late arrival. SRAMs, clock gates and dividers are "
+        "left out of the mean. The first table gives that mean as a latency after the clock pin at each corner, "
+        "measured in the same session as the windows. A budget against the clock at a pin of the block counts "
+        "from that pin, with a latency of 0.") + paragraph(
+        "The limit is the budget moved to the clock pin by the latency. The latest change may take up the cycle "
+        "less the maximum budget, plus the latency, and the earliest change must come at least the latency less "
+        "the minimum budget after the edge. The setup needed may take up the cycle less the maximum budget and "
+        "the latency, and the hold needed may take up the minimum budget plus the latency. The margin is the "
+        "difference between the figure and its limit, with clock uncertainty left out.") + paragraph(
+        "Sign-off counts a mean-arrival budget from the one flip-flop that the constraints pick near the mean in "
+        "its own session. It takes that flip-flop's late arrival for setup and its early arrival for hold, where "
+        "the margin takes the mean of the two, and its slack differs from the margin less the uncertainty by "
+        "about half the spread between them. On the packet inputs it also credits the spread of ``clk_pkt`` at "
+        "the mux output where that clock is defined. You get sign-off's slack from the window and the picked "
+        "flip-flop's own arrival.")
 
 
-def header(title, run_name):
+def header(title, run_name, slow_run):
+    command = f"make port-timing RUN={run_name}"
+    if os.path.basename(slow_run[2]) != "eco.spef":
+        command += f" PORT_SPEF_DIR={display_path(os.path.dirname(slow_run[2]))}"
     return [title, "-" * len(title), "",
             f"Generated by ``scripts/port_timing.tcl`` and ``scripts/port_timing.py`` from run ``{run_name}`` "
-            f"(``make port-timing RUN={run_name}``). Do not edit.", ""]
+            f"(``{command}``). Do not edit.", ""]
 
 
-def link_document(run_name, run, tables):
+def forwarded_clock(tables):
+    """Early to late arrival of the forwarded clock at its pin, at each corner"""
+    text = []
+    for corner in CORNERS:
+        offsets = [row["offset"] for (edge, _, mode, _), row in tables[corner].items()
+                   if edge == "link" and mode == "func" and row["status"] == "timed" and pinned(row)]
+        if offsets:
+            text.append(f"{number(min(offsets))} to {number(max(offsets))} ps at {CORNERS[corner]}")
+    return " and ".join(text)
+
+
+def link_document(run_name, slow_run, fast_run, tables):
     buses = bus_order(tables, ["link"])
     outputs, output_misses, output_least = window_rows(tables, "link", buses, {"output"})
     inputs, input_misses, input_least = window_rows(tables, "link", buses, {"input"})
-    lines = header("Link edge timing", run_name)
-    lines += paragraph(f"These are the timing windows at the link pins of the finished layout of run "
-                       f"``{run_name}``. In the functional mode you time them against the rising edge of "
-                       "``clk_link_out`` at its pin.")
-    lines += method(run_name, run)
-    lines += list_table("Reference edges of the link pins", REFERENCE_HEADER, reference_rows(tables, ["link"]))
+    lines = header("Link edge timing", run_name, slow_run)
+    lines += paragraph(
+        f"These are the timing windows at the link pins of the finished layout of run ``{run_name}``. In the "
+        "functional mode you time them against the rising edge of ``clk_link_out`` at its pin, which is where "
+        "the constraints give the link budgets too. Each link figure has the pessimism of the clock path that "
+        "``clk_link_out`` shares with the link register removed, because the PHY sees the clock and the data "
+        f"through it alike. ``clk_link_out`` follows the ``clk_core`` edge by {forwarded_clock(tables)}.")
+    lines += method(run_name, slow_run, fast_run)
+    lines += list_table("Clock pins of the link pins", REFERENCE_HEADER, reference_rows(tables, ["link"]))
     lines += list_table("Link outputs", WINDOW_HEADER, outputs)
     lines += list_table("Link inputs", WINDOW_HEADER, inputs)
     untimed = untimed_rows(tables, ["link"])
@@ -283,14 +374,17 @@ def link_document(run_name, run, tables):
     return lines, output_misses + input_misses, len(outputs) + len(inputs), min(leasts)
 
 
-def edge_document(run_name, run, tables):
+def edge_document(run_name, slow_run, fast_run, tables):
     edges = ["packet", "ring", "south"]
-    lines = header("Packet, ring and south edge timing", run_name)
-    lines += paragraph(f"These are the timing windows at the packet, ring and south pins of the finished layout "
-                       f"of run ``{run_name}``. In the functional mode they are timed against the packet, ring and "
-                       "core clocks, each at the clock pin nearest the mean arrival of its tree.")
-    lines += method(run_name, run)
-    lines += list_table("Reference edges of the packet, ring and south pins", REFERENCE_HEADER,
+    lines = header("Packet, ring and south edge timing", run_name, slow_run)
+    lines += paragraph(
+        f"These are the timing windows at the packet, ring and south pins of the finished layout of run "
+        f"``{run_name}``. You time the packet and south pins against the rising edge at ``clk_core`` and the "
+        "ring pins against the rising edge at ``clk_ring``. For the packet pins that is the ``clk_core`` edge "
+        "that starts a packet cycle, because ``clk_pkt`` is divided from ``clk_core`` inside the block. No window "
+        "depends on which register the constraints pick as the reference of a budget.")
+    lines += method(run_name, slow_run, fast_run)
+    lines += list_table("Clock pins of the packet, ring and south pins", REFERENCE_HEADER,
                         reference_rows(tables, edges))
     misses, count, leasts = [], 0, []
     for edge in edges:
@@ -317,9 +411,13 @@ def main():
     args = parser.parse_args()
 
     try:
-        run, tables = read_both(args.layout_dir)
-        documents = {"link_timing.rst": link_document(args.run, run, tables),
-                     "edge_timing.rst": edge_document(args.run, run, tables)}
+        slow_run, fast_run, tables, latencies = read_both(args.layout_dir)
+        for corner in CORNERS:
+            for (mode, clock), latency in sorted(latencies[corner].items()):
+                print(f"port timing: {mode} {clock} mean arrival {number(latency['mean'])} ps after "
+                      f"{latency['anchor']} at {CORNERS[corner]}")
+        documents = {"link_timing.rst": link_document(args.run, slow_run, fast_run, tables),
+                     "edge_timing.rst": edge_document(args.run, slow_run, fast_run, tables)}
     except Failure as error:
         print(f"port timing: FAIL {error}")
         return 1

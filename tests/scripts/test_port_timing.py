@@ -6,46 +6,57 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 SCRIPT = os.path.join(ROOT, "scripts", "port_timing.py")
 
-# Edge, bus, direction, ports, reference, cycle, maximum budget and status of each check, as the
-# layout session writes them for r12
+# Edge, bus, direction, ports, functional clock, its clock pin and the reference of its budgets,
+# cycle, maximum budget and status of each check, as the layout session writes them
 BUSES = [
-    ("link", "lnk_tx_valid", "output", 1, "clk_link_fwd at clk_link_out", 2500, 1000, "timed"),
-    ("link", "lnk_tx_word[*]", "output", 384, "clk_link_fwd at clk_link_out", 2500, 1000, "timed"),
-    ("link", "lnk_rx_valid", "input", 1, "clk_link_fwd at clk_link_out", 2500, 1000, "timed"),
-    ("link", "lnk_rx_word[*]", "input", 128, "clk_link_fwd at clk_link_out", 2500, 1000, "timed"),
-    ("packet", "pkt_desc_valid", "input", 1, "clk_pkt at u_pkt_in/head/CLK", 5000, 2250, "timed"),
-    ("packet", "pkt_res_data[*]", "output", 224, "clk_pkt at u_pkt_in/head/CLK", 5000, 2500, "timed"),
-    ("ring", "ring_in_data[*]", "input", 16, "clk_ring at u_ring_node/cmd/CLK", 10000, 5000, "timed"),
-    ("south", "div_sync", "input", 1, "clk_core at u_clocks/sync/CLK", 1250, 500, "timed"),
-    ("south", "rst_n", "input", 1, "", 0, 0, "max_delay"),
-    ("south", "test_mode", "input", 1, "", 0, 0, "no_path"),
+    ("link", "lnk_tx_valid", "output", 1, "clk_link_fwd", "clk_link_out", "clk_link_out", 2500, 1000, "timed"),
+    ("link", "lnk_tx_word[*]", "output", 384, "clk_link_fwd", "clk_link_out", "clk_link_out", 2500, 1000, "timed"),
+    ("link", "lnk_rx_valid", "input", 1, "clk_link_fwd", "clk_link_out", "clk_link_out", 2500, 1000, "timed"),
+    ("link", "lnk_rx_word[*]", "input", 128, "clk_link_fwd", "clk_link_out", "clk_link_out", 2500, 1000, "timed"),
+    ("packet", "pkt_desc_valid", "input", 1, "clk_pkt", "clk_core", "u_pkt_in/head/CLK", 5000, 2250, "timed"),
+    ("packet", "pkt_res_data[*]", "output", 224, "clk_pkt", "clk_core", "u_pkt_in/head/CLK", 5000, 2500, "timed"),
+    ("ring", "ring_in_data[*]", "input", 16, "clk_ring", "clk_ring", "u_ring_node/cmd/CLK", 10000, 5000, "timed"),
+    ("south", "div_sync", "input", 1, "clk_core", "clk_core", "u_clocks/sync/CLK", 1250, 500, "timed"),
+    ("south", "rst_n", "input", 1, "", "", "", 0, 0, "max_delay"),
+    ("south", "test_mode", "input", 1, "", "", "", 0, 0, "no_path"),
 ]
+
+# Early and late mean arrival of each clock that a budget counts from, by corner
+LATENCIES = {"slow": (300.0, 340.0), "fast": (190.0, 230.0)}
+CLOCKS = [("func", "clk_pkt", "clk_core"), ("func", "clk_ring", "clk_ring"), ("func", "clk_core", "clk_core"),
+          ("scan", "clk_core", "clk_core")]
 
 
 def row(bus, mode, corner, check, margin):
-    edge, name, direction, ports, reference, cycle, budget, status = bus
+    edge, name, direction, ports, clock, anchor, reference, cycle, budget, status = bus
     key = [edge, name, direction, str(ports), mode, corner, check]
     if status != "timed":
         if status == "max_delay" and check == "hold":
             status = "no_path"
-        return "\t".join(["row", *key, status] + ["-"] * 10 + ["1"])
+        return "\t".join(["row", *key, status] + ["-"] * 11 + ["1"])
+    if mode == "scan":
+        clock, anchor, reference, cycle, budget = "clk_core", "clk_core", "u_block/ref/CLK", 10000, 500
+    latency = 0.0 if reference == anchor else sum(LATENCIES[corner]) / 2
+    external = budget if check == "setup" else 0
     if check == "setup":
-        external, limit = budget, cycle - budget
-        figure = limit - margin
+        limit = cycle - budget + (latency if direction == "output" else -latency)
     else:
-        external, limit = 0, 0
-        figure = limit + margin if direction == "output" else limit - margin
+        limit = latency
+    figure = limit + margin if direction == "output" and check == "hold" else limit - margin
     port = name.replace("[*]", "[3]")
-    return "\t".join(["row", *key, "timed"] + [f"{value:.2f}" for value in
-                                                (figure, limit, margin, margin - 10, external, cycle)]
-                     + [reference, "330.00", port, "u_block/reg/D", "4"])
+    return "\t".join(["row", *key, "timed"] + [f"{value:.3f}" for value in (figure, external, cycle, 10.0)]
+                     + [clock, anchor, reference, "330.000", f"{margin - 10:.3f}", port, "u_block/reg/D", "4"])
 
 
-def write_table(folder, corner, margin=100.0, lines=None):
+def write_table(folder, corner, margin=100.0, lines=None, latencies=True):
     rows = [row(bus, mode, corner, check, margin) for mode in ("func", "scan") for bus in BUSES
             for check in ("setup", "hold")]
+    pins = [f"pin\tfunc\t{corner}\tsetup\tdiv_sync\tu_clocks/sync/D\t-100.000\t480.000\t37.500"]
+    early, late = LATENCIES[corner]
+    clocks = [f"latency\t{mode}\t{corner}\t{clock}\t{anchor}\t1000\t{early:.3f}\t{late:.3f}"
+              for mode, clock, anchor in CLOCKS] if latencies else []
     text = [f"run\t{corner}\t/run/finish.odb\t/run/eco.spef\t/run/kumasi_tsq.sdc\t/src/kumasi_tsq_scan.sdc",
-            *rows, f"end\t{len(rows)}"]
+            *pins, *rows, *clocks, f"end\t{len(rows)}\t{len(pins)}"]
     if lines is not None:
         text = text[:lines]
     path = folder / f"port_timing_{corner}.tsv"
@@ -70,10 +81,16 @@ def test_tables_from_both_corners(tmp_path):
     assert "port timing: PASS" in result.stdout
     link = (tmp_path / "doc" / "link_timing.rst").read_text()
     assert link.startswith("Link edge timing\n----------------\n\nGenerated by ``scripts/port_timing.tcl``")
-    assert "from run ``t1``" in link
-    assert "``lnk_tx_word[*]``\n     - func\n     - latest change\n     - 1400.0\n     - 1450.0" in link
-    assert "     - 50.0 (FF)" in link
+    assert "from run ``t1`` (``make port-timing RUN=t1``)" in link
+    assert "``lnk_tx_word[*]``\n     - func\n     - latest change\n     - 1400.0\n     - 1450.0\n" \
+           "     - at most 1500.0\n     - at most 1500.0\n     - 50.0 (FF)" in link
     edges = (tmp_path / "doc" / "edge_timing.rst").read_text()
+    assert "``pkt_res_data[*]``\n     - func\n     - latest change\n     - 2720.0\n     - 2660.0\n" \
+           "     - at most 2820.0\n     - at most 2710.0\n     - 50.0 (FF)" in edges
+    assert "``div_sync``\n     - func\n     - hold needed\n     - 220.0\n     - 160.0\n" \
+           "     - at most 320.0\n     - at most 210.0" in edges
+    assert "     - mean arrival of ``clk_pkt``\n     - 5000\n     - 2250\n     - 2500\n     - 320.0\n     - 210.0" \
+        in edges
     assert "``rst_n``\n     - func\n     - bounded by a max-delay exception" in edges
     assert "``test_mode``\n     - scan\n     - no timed path" in edges
 
@@ -95,6 +112,16 @@ def test_missing_corner_fails(tmp_path):
     result = run(tmp_path, tmp_path / "doc")
     assert result.returncode == 1
     assert f"port timing: FAIL no table {tmp_path / 'port_timing_fast.tsv'}" in result.stdout
+
+
+def test_missing_latency_fails(tmp_path):
+    print("port timing test: no mean arrival at FF for the budgets that count from one")
+    write_table(tmp_path, "slow")
+    write_table(tmp_path, "fast", latencies=False)
+    result = run(tmp_path, tmp_path / "doc")
+    assert result.returncode == 1
+    assert "port timing: FAIL no FF latency of" in result.stdout
+    assert not os.listdir(tmp_path / "doc")
 
 
 def test_negative_margin_fails(tmp_path):
