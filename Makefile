@@ -169,9 +169,11 @@ ci-flow: place check-floorplan
 early: $(LAYOUT_DIR)/place.odb
 	signoff run signoff/kumasi_tsq.toml --early $(LAYOUT_DIR)/place.def
 
-# Sign-off groups that need only the sources: lock, design, testbench, coverage and mutants
-ci-signoff:
-	signoff run signoff/kumasi_tsq.toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff-ci
+# Sign-off groups that need only the sources of the release: lock, design, testbench, coverage and mutants
+SIGNOFF_CONFIG.1.0 := signoff/kumasi_tsq.toml
+SIGNOFF_CONFIG.1.1 := signoff/kumasi_tsq_1_1.toml
+ci-signoff: $(RTL_LIST)
+	signoff run $(SIGNOFF_CONFIG.$(RELEASE)) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff-ci-$(RELEASE)
 
 # Own checks, each run against good and bad inputs
 own-test:

@@ -1,6 +1,6 @@
 # Kumasi-TSQ release 1.1 ECO
 
-.PHONY: eco-sources base eco check-base patch-record tag-watch signoff-1.1
+.PHONY: eco-sources base eco check-base patch-record patch-picture tag-watch signoff-1.1
 
 # Patched copies of the RTL and testbench
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -58,6 +58,19 @@ patch-record:
 		--removed $(BUILD_DIR)/$(ECO_RUN)/layout/patch_removed.txt \
 		--config signoff/kumasi_tsq_1_1.toml --out $(PATCH_RECORD_DIR)/patch_record
 
+# Pictures of release 1.1 with the patch marked, the whole die and the patch close up. The
+# highlights and marks are drawn only with the viewer running, off screen.
+patch-picture: $(PATCH_RECORD_DIR)/patch_record.csv flow/picture_patch.tcl
+	cd $(PATCH_RECORD_DIR) && QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(PATCH_RECORD_DIR))/kumasi_tsq.def \
+		PATCH_RECORD=$(abspath $<) PICTURE_PNG=$(abspath $(PATCH_RECORD_DIR))/patch_die.png \
+		PICTURE_ZOOM_PNG=$(abspath $(PATCH_RECORD_DIR))/patch_close.png \
+		openroad -gui -no_init $(CURDIR)/flow/picture_patch.tcl > patch_picture.log 2>&1 \
+		|| { tail -20 patch_picture.log; exit 1; }
+	@grep '^picture:' $(PATCH_RECORD_DIR)/patch_picture.log
+
+$(PATCH_RECORD_DIR)/patch_record.csv: $(PATCH_RECORD_DIR)/kumasi_tsq.def
+	$(MAKE) --no-print-directory patch-record
+
 # The tag watch: the accepted and untagged descriptors against the input buffer, on the workload
 # and exhaustion runs
 tag-watch: $(RTL_LIST) $(RTL_SOURCES) $(BENCH_FILES) $(SRC_ROOT)/tb/tsq_tag_watch.sv
@@ -84,6 +97,7 @@ signoff-1.1:
 	$(MAKE) --no-print-directory check-base || failed="$$failed check-base"; \
 	signoff run signoff/kumasi_tsq_1_1.toml --out $(BUILD_DIR)/signoff-$(ECO_RUN) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
 	$(MAKE) --no-print-directory patch-record || failed="$$failed patch-record"; \
+	$(MAKE) --no-print-directory patch-picture || failed="$$failed patch-picture"; \
 	$(MAKE) --no-print-directory clock-report RUN=$(ECO_RUN) || failed="$$failed clock-report"; \
 	$(MAKE) --no-print-directory hold-report RUN=$(ECO_RUN) || failed="$$failed hold-report"; \
 	$(MAKE) --no-print-directory check-floorplan RUN=$(ECO_RUN) FLOORPLAN_CHECK_DEF=$(ECO_FINAL)/kumasi_tsq.def \
