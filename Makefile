@@ -231,11 +231,11 @@ OWN_CHECKS := scan-shift reset-x idle-power vt-share
 scan-shift:
 	python3 scripts/scan_shift.py --netlist $(CHECK_NETLIST) --out-dir $(OWN_DIR)/scan
 
-reset-x:
-	python3 scripts/reset_x.py --netlist $(CHECK_NETLIST) --out-dir $(OWN_DIR)/reset
+reset-x: $(RTL_LIST)
+	python3 scripts/reset_x.py --netlist $(CHECK_NETLIST) --source-root $(SRC_ROOT) --out-dir $(OWN_DIR)/reset
 
-idle-power:
-	python3 scripts/idle_power.py --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) \
+idle-power: $(RTL_LIST)
+	python3 scripts/idle_power.py --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) --source-root $(SRC_ROOT) \
 		$(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --out-dir $(OWN_DIR)/power
 
 vt-share:

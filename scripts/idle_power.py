@@ -17,11 +17,11 @@ TIME_UNITS = {"s": 1.0, "ms": 1e-3, "us": 1e-6, "ns": 1e-9, "ps": 1e-12, "fs": 1
 WINDOWS = ("sustained", "idle")
 
 
-def bench_sources(netlist, models):
+def bench_sources(netlist, models, source_root):
     return [models, netlist,
             *sorted(os.path.join(ROOT, "models", name) for name in os.listdir(os.path.join(ROOT, "models"))),
-            os.path.join(ROOT, "rtl/tsq_pkg.sv"), os.path.join(ROOT, "tb/tsq_tb_ref.sv"),
-            os.path.join(ROOT, "tb/tsq_tb.sv"), os.path.join(ROOT, "tests/power/power_bind.sv")]
+            os.path.join(source_root, "rtl/tsq_pkg.sv"), os.path.join(source_root, "tb/tsq_tb_ref.sv"),
+            os.path.join(source_root, "tb/tsq_tb.sv"), os.path.join(ROOT, "tests/power/power_bind.sv")]
 
 
 def simulate(simulator, sources, log_path, extra):
@@ -116,6 +116,7 @@ def main():
     parser.add_argument("--spef", help="extracted parasitics of the routed layout")
     parser.add_argument("--sdc", default=os.path.join(ROOT, "constraints/kumasi_tsq_func.sdc"))
     parser.add_argument("--top", default="kumasi_tsq")
+    parser.add_argument("--source-root", default=ROOT, help="folder that holds the release's rtl/ and tb/")
     parser.add_argument("--sustained-saif", help="activity of the sustained window, instead of simulating")
     parser.add_argument("--idle-saif", help="activity of the idle window, instead of simulating")
     parser.add_argument("--scope", default="tsq_tb.dut")
@@ -154,7 +155,7 @@ def main():
         except (LookupError, ValueError) as error:
             print(f"idle_power: FAIL {error}")
             return 1
-        sources = bench_sources(netlist, models)
+        sources = bench_sources(netlist, models, os.path.abspath(args.source_root))
         log_path = os.path.join(out_dir, "workload.log")
         print(f"idle_power: simulating the workload on {netlist}, log in {log_path}")
         print("idle_power: note: the bench sees scan_out held at 0, because the stitched chains drive it")

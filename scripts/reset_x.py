@@ -17,10 +17,10 @@ COUNT = re.compile(r"^RESET unknown samples (\d+)")
 CHECK = re.compile(r"checks from cycle (\d+)")
 
 
-def rtl_sources():
-    with open(os.path.join(ROOT, "rtl/files.f")) as file_list:
+def rtl_sources(source_root):
+    with open(os.path.join(source_root, "rtl/files.f")) as file_list:
         lines = [line.strip() for line in file_list]
-    return [os.path.join(ROOT, line) for line in lines if line and not line.startswith(("#", "//"))]
+    return [os.path.join(source_root, line) for line in lines if line and not line.startswith(("#", "//"))]
 
 
 def model_files():
@@ -75,6 +75,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", help="placed or routed netlist, run after the RTL")
     parser.add_argument("--no-rtl", action="store_true", help="run the netlist alone")
+    parser.add_argument("--source-root", default=ROOT, help="folder that holds the release's rtl/")
     parser.add_argument("--out-dir", default=os.path.join(ROOT, "build/own/reset"))
     parser.add_argument("--simulator", default=os.environ.get("SIM_RUN"),
                         help="four-state simulator command that takes --top TOP, sources and plusargs")
@@ -93,7 +94,7 @@ def main():
 
     # Simulate the RTL with the kit cell and macro models
     if not args.no_rtl:
-        passed &= simulate("rtl", args.simulator, rtl_sources() + model_files(), args.out_dir, args.cycles)
+        passed &= simulate("rtl", args.simulator, rtl_sources(os.path.abspath(args.source_root)) + model_files(), args.out_dir, args.cycles)
 
     # Simulate the netlist from X, with cell models from Liberty
     if args.netlist:
