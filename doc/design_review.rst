@@ -5,7 +5,10 @@ Before design work the specification was reviewed against the customer's
 requirements alone. Concrete cases were worked through it, and only faults
 that a case could show were kept, each with its failing case. Every fix below is in the specification or the interface
 document, and no target was relaxed. Rows S1 to S5 are five further cases
-raised in the same way against the revised documents.
+raised in the same way against the revised documents. Rows C1 to C5 come from
+the review of the two changes of release 1.1 (an earlier first request after
+reset or a full ROB, and the full-rate bound with every profile dependent),
+which took place before the RTL was changed.
 
 A serious finding loses or corrupts data, stops the block or misses a target,
 and each names a testbench run (``+test=NAME``), a model or a layout report
@@ -248,3 +251,66 @@ that fails without its fix. The status column gives the latest run of each check
      - ``phase`` (pulses at every phase with responses in flight),
        ``matcher_pipeline`` model (variant ``matcher_no_repeat`` must fail)
      - passes (commit 0a16ae6; make model)
+   * - C1
+     - Every profile dependent, every first search hitting, round trips of
+       560 ns and 600 ns. A second request never waits, so all waiting falls
+       on first requests, and with no spare link slot their queue drains only
+       through missed takes. In the worst arrangement found (a pattern of
+       short and long first round trips repeating every 32 packets) first
+       requests waited up to 158 ns and ``pkt_desc_ready`` was low in 245 of
+       4,000 packet cycles on release 1.0. The interface promised full rate at
+       40 ns of spread.
+     - serious
+     - None in the design. The queue holds about 30 tags more than the
+       8-bit tag field has, where a smaller reserve (there is none) or 7 core
+       cycles less latency would give about two. The specification and the
+       interface now state the bound measured on the design, R + 2S up to
+       610 ns in that arrangement and a constant round trip up to 620 ns, and
+       that a queue of first requests drains only through missed takes.
+     - ``spread`` (490 ns to 530 ns) and ``spread_short`` (595 ns to 600 ns)
+       at full rate, ``spread_limit`` (560 ns to 600 ns, results correct
+       with ``pkt_desc_ready`` falling)
+     - the bound is restated, not met (run ``release_1_1``)
+   * - C2
+     - The specification counted a tag life of 2R + 33.75 ns and 253 usable
+       tags. The free picker offers a tag two cycles after the ROB write and
+       takes wait for phase 0, so the life is 2R + 40 ns, and all 256 tags are
+       used. The measured limit (620 ns holds, 622.5 ns fails) fixes 40 ns.
+     - moderate
+     - The tag-life table has the picker's two cycles and the wait for
+       phase 0, and the limit is derived from 256 tags.
+     - ``tag_limit`` (every first search hitting, 620 ns, full rate)
+     - passes (run ``release_1_1``)
+   * - C3
+     - Every profile dependent, 600 ns, twelve answers with a request CRC
+       error. Each resend takes a slot that no spare slot gives back, and
+       every later first request leaves a packet cycle later, so takes are
+       missed once the spare tags are used up.
+     - moderate
+     - None in the design, because a resend needs a slot. The full-rate
+       bound with every profile dependent is stated without resends.
+     - None at full load. ``replay`` checks results under resends at a
+       lighter load.
+     - stated in the specification, section Round-trip spread
+   * - C4
+     - A checker of accepted against tagged descriptors that counts port
+       transfers and clears with the core reset reads three after ``rst_n``
+       in mid-traffic, because the packet input drops the descriptors it
+       holds and one more transferred at the edge at which it enters reset.
+     - moderate
+     - The tag watch counts the buffer's own pushes, clears on the packet
+       domain's reset and checks at most two.
+     - ``make bench-checks`` (tag watch on the ``workload``,
+       ``exhaustion`` and ``resets`` runs, and on a copy whose
+       ``pkt_desc_ready`` ignores the second entry, which it must fail)
+     - passes (run ``release_1_1``)
+   * - C5
+     - The change of ``rob_space`` was described as a change of its data
+       input. Its reset, enable and data are the same in both releases, and
+       only its clock moves from the request gate to the ungated core clock.
+     - minor
+     - The ECO moves one clock pin. The lists of ungated registers in the
+       specification and the pipeline document name the flag.
+     - sign-off ``equiv`` and ``frozen`` (one clock sink changed), patch
+       record
+     - passes (run ``release_1_1``)
