@@ -122,20 +122,6 @@ define hold_report
 		python3 $(CURDIR)/scripts/hold_report.py --layout-dir $(abspath $(LAYOUT_DIR)) --run $(RUN)
 endef
 
-# The port timing report on the finished layout, a session for each corner, and then the tables
-# from both. Both corners run, and the target fails if either does.
-define port_timing
-	@cd $(LAYOUT_DIR) && status=0; for corner in slow fast; do \
-		RUN_DIR=$(abspath $(LAYOUT_DIR)) PNR_THREADS=$(OTHER_THREADS) FLOW_SDC=$(abspath $(SYNTH_DIR))/kumasi_tsq.sdc \
-		PORT_CORNER=$$corner PORT_TIMER_HOOK=$(CURDIR)/tools/timer_settings.tcl \
-		$(PNR) -exit -no_init -threads $(OTHER_THREADS) $(CURDIR)/scripts/port_timing.tcl > port_timing_$$corner.log 2>&1; \
-		result=$$?; grep -E '^port timing: (finish|parasitics|timer|[0-9]+ rows|FAIL)' port_timing_$$corner.log; \
-		if [ $$result -ne 0 ]; then status=1; \
-		grep -q '^port timing: FAIL' port_timing_$$corner.log || tail -3 port_timing_$$corner.log; fi; done; \
-		if [ $$status -ne 0 ]; then echo "port timing: FAIL in a layout session, see port_timing_*.log"; exit 1; fi; \
-		python3 $(CURDIR)/scripts/port_timing.py --layout-dir $(abspath $(LAYOUT_DIR)) --run $(RUN) --doc-dir $(CURDIR)/doc
-endef
-
 # Simulator command line for the project's own checks, which add --top, the sources and plusargs.
 # It is exported so that the check scripts and their tests find it.
 SIM_RUN := $(SIMULATOR) sim --threads $(OTHER_THREADS) --build-threads $(OTHER_THREADS)
