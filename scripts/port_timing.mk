@@ -1,12 +1,26 @@
 # Kumasi-TSQ port timing windows
 
-# Timing windows at the link, packet, ring and south pins of the finished layout, at SS and FF in
-# both modes, written to doc/link_timing.rst and doc/edge_timing.rst. PORT_SPEF_DIR may name the
-# parasitics folder of a sign-off run of the same layout (SS.spef, FF.spef) to time on instead of
-# the layout's eco.spef.
 PORT_SPEF_DIR ?=
+PORT_NETLIST = $(FINAL_DIR)/kumasi_tsq.v
+PORT_THREADS := 4
 
+# Time each mode and corner in an OpenSTA session of its own, on the finished netlist and a sign-off
+# run's extraction of it (SS.spef and FF.spef in PORT_SPEF_DIR), then write the tables. Every
+# session runs, and the target fails if any does.
 .PHONY: port-timing
 port-timing: export override PORT_SPEF_DIR := $(if $(PORT_SPEF_DIR),$(abspath $(PORT_SPEF_DIR)))
-port-timing: $(LAYOUT_DIR)/finish.odb $(LAYOUT_DIR)/eco.spef scripts/port_timing.tcl scripts/port_timing.py
-	$(call port_timing)
+port-timing: scripts/port_timing.tcl scripts/port_timing.py $(CONSTRAINTS)
+	@if [ -z "$(PORT_SPEF_DIR)" ]; then \
+		echo "port timing: FAIL PORT_SPEF_DIR must name the parasitics folder of a sign-off run of this layout"; exit 1; fi
+	@for file in $(PORT_NETLIST) $(PORT_SPEF_DIR)/SS.spef $(PORT_SPEF_DIR)/FF.spef; do \
+		if [ ! -s $$file ]; then echo "port timing: FAIL there is no $$file"; exit 1; fi; done
+	@mkdir -p $(LAYOUT_DIR)
+	@cd $(LAYOUT_DIR) && status=0; for corner in slow fast; do for mode in func scan; do \
+		session=port_timing_$${corner}_$$mode; \
+		RUN_DIR=$(abspath $(LAYOUT_DIR)) PORT_NETLIST=$(abspath $(PORT_NETLIST)) PORT_CORNER=$$corner PORT_MODE=$$mode \
+		sta -no_splash -no_init -threads $(PORT_THREADS) -exit $(CURDIR)/scripts/port_timing.tcl > $$session.log 2>&1; \
+		result=$$?; grep -E '^port timing: ((func|scan) mode|parasitics|.* counts from|[0-9]+ rows|FAIL)' $$session.log; \
+		if [ $$result -ne 0 ]; then status=1; grep -q '^port timing: FAIL' $$session.log || tail -3 $$session.log; fi; \
+		done; done; \
+		if [ $$status -ne 0 ]; then echo "port timing: FAIL in a timing session, see port_timing_*.log"; exit 1; fi; \
+		python3 $(CURDIR)/scripts/port_timing.py --layout-dir $(abspath $(LAYOUT_DIR)) --run $(RUN) --doc-dir $(CURDIR)/doc

@@ -12,7 +12,7 @@ STATUSES = {"timed", "no_path", "max_delay"}
 FIELDS = ["edge", "bus", "direction", "ports", "mode", "corner", "check", "status", "figure", "external", "cycle",
           "uncertainty", "clock", "anchor", "reference", "offset", "slack", "port", "other", "paths"]
 NUMBERS = ["figure", "external", "cycle", "uncertainty", "offset", "slack"]
-PIN_FIELDS = ["mode", "corner", "check", "port", "other", "figure", "slack", "uncertainty"]
+PIN_FIELDS = ["mode", "corner", "check", "port", "other", "figure", "slack", "uncertainty", "credit"]
 LATENCY_FIELDS = ["mode", "corner", "clock", "anchor", "count", "early", "late"]
 EDGE_NAMES = {"link": "Link edge", "packet": "Packet edge", "ring": "Ring edge", "south": "South edge"}
 
@@ -26,7 +26,7 @@ class Failure(Exception):
     pass
 
 
-def read_table(path, corner):
+def read_table(path, corner, mode):
     """Run line, rows and clock latencies written by one session of port_timing.tcl"""
     if not os.path.exists(path):
         raise Failure(f"no table {path}")
@@ -35,8 +35,8 @@ def read_table(path, corner):
     if not lines or not lines[0].startswith("run\t"):
         raise Failure(f"{path} has no run line")
     run = lines[0].split("\t")[1:]
-    if len(run) != 5 or run[0] != corner:
-        raise Failure(f"{path} does not name the {corner} corner in its run line")
+    if len(run) != 5 or run[:2] != [corner, mode]:
+        raise Failure(f"{path} does not name the {corner} corner and {mode} mode in its run line")
     if not lines[-1].startswith("end\t"):
         raise Failure(f"{path} was not finished")
     rows, latencies, pins = {}, {}, 0
@@ -54,17 +54,17 @@ def read_table(path, corner):
                 latency["late"] = float(latency["late"])
             except ValueError:
                 raise Failure(f"{path} line {number} has a latency that is not a number") from None
-            if latency["corner"] != corner or latency["count"] < 1:
-                raise Failure(f"{path} line {number} has a latency of another corner or of no register")
+            if latency["corner"] != corner or latency["mode"] != mode or latency["count"] < 1:
+                raise Failure(f"{path} line {number} has a latency of another corner or mode, or of no register")
             latency["mean"] = (latency["early"] + latency["late"]) / 2
             latencies[(latency["mode"], latency["clock"])] = latency
             continue
         if kind != "row" or len(fields) != len(FIELDS) + 1:
             raise Failure(f"{path} line {number} is not a whole row")
         row = dict(zip(FIELDS, fields[1:]))
-        if row["corner"] != corner or row["mode"] not in MODES or row["check"] not in CHECKS \
+        if row["corner"] != corner or row["mode"] != mode or row["check"] not in CHECKS \
                 or row["status"] not in STATUSES:
-            raise Failure(f"{path} line {number} has an unknown corner, mode, check or status")
+            raise Failure(f"{path} line {number} has another corner or mode, or an unknown check or status")
         if row["status"] == "timed":
             try:
                 for name in NUMBERS:
@@ -86,12 +86,24 @@ def read_both(layout_dir):
     """Rows of both corners by edge, bus, mode and check, with the latency each counts with"""
     runs, tables, latencies = {}, {}, {}
     for corner in CORNERS:
-        path = os.path.join(layout_dir, f"port_timing_{corner}.tsv")
-        runs[corner], tables[corner], latencies[corner] = read_table(path, corner)
-        print(f"port timing: {len(tables[corner])} rows from {path}")
-    slow, fast = runs["slow"], runs["fast"]
-    if slow[1] != fast[1] or slow[3:] != fast[3:] or os.path.dirname(slow[2]) != os.path.dirname(fast[2]):
-        raise Failure("the two corners read different layouts, parasitics or constraints")
+        tables[corner], latencies[corner] = {}, {}
+        for mode in MODES:
+            path = os.path.join(layout_dir, f"port_timing_{corner}_{mode}.tsv")
+            runs[(corner, mode)], rows, clocks = read_table(path, corner, mode)
+            tables[corner].update(rows)
+            latencies[corner].update(clocks)
+            print(f"port timing: {len(rows)} rows from {path}")
+    netlists = {run[2] for run in runs.values()}
+    spefs = {corner: {runs[(corner, mode)][3] for mode in MODES} for corner in CORNERS}
+    sdcs = {mode: {runs[(corner, mode)][4] for corner in CORNERS} for mode in MODES}
+    if len(netlists) != 1 or any(len(files) != 1 for files in list(spefs.values()) + list(sdcs.values())):
+        raise Failure("the sessions read different netlists, parasitics or constraints")
+    slow_spef, fast_spef = spefs["slow"].pop(), spefs["fast"].pop()
+    if os.path.dirname(slow_spef) != os.path.dirname(fast_spef):
+        raise Failure("the two corners read parasitics from different folders")
+    run = {"netlist": netlists.pop(), "slow_spef": slow_spef, "fast_spef": fast_spef,
+           "func_sdc": sdcs["func"].pop(), "scan_sdc": sdcs["scan"].pop()}
+
     if set(tables["slow"]) != set(tables["fast"]):
         raise Failure("the two corners hold different buses")
     for edge, bus in {key[:2] for key in tables["slow"]}:
@@ -130,7 +142,7 @@ def read_both(layout_dir):
     for (edge, bus, mode, check), row in sorted(tables["slow"].items()):
         if edge in WINDOWED_EDGES and mode == "func" and row["status"] != "timed":
             raise Failure(f"{bus} has no {check} window in func ({row['status']})")
-    return runs["slow"], runs["fast"], tables, latencies
+    return run, tables, latencies
 
 
 def pinned(row):
@@ -282,14 +294,6 @@ def paragraph(text):
     return textwrap.fill(text, width=100, break_long_words=False, break_on_hyphens=False).split("\n") + [""]
 
 
-def parasitics_text(slow_run, fast_run):
-    slow, fast = slow_run[2], fast_run[2]
-    if os.path.basename(slow) == "eco.spef":
-        return "the layout's own extracted parasitics (``eco.spef``)"
-    return (f"sign-off's extraction of the same layout (``{os.path.basename(slow)}`` and "
-            f"``{os.path.basename(fast)}`` in ``{display_path(os.path.dirname(slow))}``)")
-
-
 def display_path(path):
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     for base in (root, os.path.realpath(os.path.join(root, "build"))):
@@ -299,15 +303,15 @@ def display_path(path):
     return path
 
 
-def method(run_name, slow_run, fast_run):
-    _, database, _, func_sdc, scan_sdc = slow_run
+def method(run_name, run):
     return paragraph(
-        f"The figures come from the timer on ``{os.path.basename(database)}`` of run ``{run_name}``, with "
-        f"{parasitics_text(slow_run, fast_run)} and the constraints of both modes (the run's "
-        f"``{os.path.basename(func_sdc)}`` in func and ``{os.path.basename(scan_sdc)}`` in scan). SS and FF were "
-        "each timed in a layout session of their own, because a generated clock's latency mixes corners when both "
-        "are loaded. Each figure is that of the worst bit of the bus, rising or falling, and each margin is the "
-        "lesser of the two corners.") + paragraph(
+        f"The figures come from OpenSTA, the timer that sign-off runs, on the finished netlist "
+        f"``{os.path.basename(run['netlist'])}`` of run ``{run_name}``, with sign-off's extraction of the same layout "
+        f"(``{os.path.basename(run['slow_spef'])}`` and ``{os.path.basename(run['fast_spef'])}`` in "
+        f"``{display_path(os.path.dirname(run['slow_spef']))}``) and the constraints of both modes "
+        f"(``{os.path.basename(run['func_sdc'])}`` in func and ``{os.path.basename(run['scan_sdc'])}`` in scan). "
+        "Each mode and corner was timed in a session of its own and loaded as sign-off loads it. Each figure is that "
+        "of the worst bit of the bus, rising or falling, and each margin is the lesser of the two corners.") + paragraph(
         "For an output you get the earliest and latest change after the clock edge at the clock pin that the "
         "first table names. For an input you get the setup and hold that the block needs around that edge. "
         "They count from the point where the constraints apply the input delay, so they include the driver that "
@@ -332,10 +336,8 @@ def method(run_name, slow_run, fast_run):
         "flip-flop's own arrival.")
 
 
-def header(title, run_name, slow_run):
-    command = f"make port-timing RUN={run_name}"
-    if os.path.basename(slow_run[2]) != "eco.spef":
-        command += f" PORT_SPEF_DIR={display_path(os.path.dirname(slow_run[2]))}"
+def header(title, run_name, run):
+    command = f"make port-timing RUN={run_name} PORT_SPEF_DIR={display_path(os.path.dirname(run['slow_spef']))}"
     return [title, "-" * len(title), "",
             f"Generated by ``scripts/port_timing.tcl`` and ``scripts/port_timing.py`` from run ``{run_name}`` "
             f"(``{command}``). Do not edit.", ""]
@@ -352,18 +354,18 @@ def forwarded_clock(tables):
     return " and ".join(text)
 
 
-def link_document(run_name, slow_run, fast_run, tables):
+def link_document(run_name, run, tables):
     buses = bus_order(tables, ["link"])
     outputs, output_misses, output_least = window_rows(tables, "link", buses, {"output"})
     inputs, input_misses, input_least = window_rows(tables, "link", buses, {"input"})
-    lines = header("Link edge timing", run_name, slow_run)
+    lines = header("Link edge timing", run_name, run)
     lines += paragraph(
         f"These are the timing windows at the link pins of the finished layout of run ``{run_name}``. In the "
         "functional mode you time them against the rising edge of ``clk_link_out`` at its pin, which is where "
         "the constraints give the link budgets too. Each link figure has the pessimism of the clock path that "
         "``clk_link_out`` shares with the link register removed, because the PHY sees the clock and the data "
         f"through it alike. ``clk_link_out`` follows the ``clk_core`` edge by {forwarded_clock(tables)}.")
-    lines += method(run_name, slow_run, fast_run)
+    lines += method(run_name, run)
     lines += list_table("Clock pins of the link pins", REFERENCE_HEADER, reference_rows(tables, ["link"]))
     lines += list_table("Link outputs", WINDOW_HEADER, outputs)
     lines += list_table("Link inputs", WINDOW_HEADER, inputs)
@@ -374,16 +376,16 @@ def link_document(run_name, slow_run, fast_run, tables):
     return lines, output_misses + input_misses, len(outputs) + len(inputs), min(leasts)
 
 
-def edge_document(run_name, slow_run, fast_run, tables):
+def edge_document(run_name, run, tables):
     edges = ["packet", "ring", "south"]
-    lines = header("Packet, ring and south edge timing", run_name, slow_run)
+    lines = header("Packet, ring and south edge timing", run_name, run)
     lines += paragraph(
         f"These are the timing windows at the packet, ring and south pins of the finished layout of run "
         f"``{run_name}``. You time the packet and south pins against the rising edge at ``clk_core`` and the "
         "ring pins against the rising edge at ``clk_ring``. For the packet pins that is the ``clk_core`` edge "
         "that starts a packet cycle, because ``clk_pkt`` is divided from ``clk_core`` inside the block. No window "
         "depends on which register the constraints pick as the reference of a budget.")
-    lines += method(run_name, slow_run, fast_run)
+    lines += method(run_name, run)
     lines += list_table("Clock pins of the packet, ring and south pins", REFERENCE_HEADER,
                         reference_rows(tables, edges))
     misses, count, leasts = [], 0, []
@@ -405,19 +407,19 @@ def edge_document(run_name, slow_run, fast_run, tables):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--layout-dir", required=True, help="layout folder holding both corners' tables")
+    parser.add_argument("--layout-dir", required=True, help="layout folder holding the tables of each mode and corner")
     parser.add_argument("--run", required=True, help="run name")
     parser.add_argument("--doc-dir", required=True, help="folder for link_timing.rst and edge_timing.rst")
     args = parser.parse_args()
 
     try:
-        slow_run, fast_run, tables, latencies = read_both(args.layout_dir)
+        run, tables, latencies = read_both(args.layout_dir)
         for corner in CORNERS:
             for (mode, clock), latency in sorted(latencies[corner].items()):
                 print(f"port timing: {mode} {clock} mean arrival {number(latency['mean'])} ps after "
                       f"{latency['anchor']} at {CORNERS[corner]}")
-        documents = {"link_timing.rst": link_document(args.run, slow_run, fast_run, tables),
-                     "edge_timing.rst": edge_document(args.run, slow_run, fast_run, tables)}
+        documents = {"link_timing.rst": link_document(args.run, run, tables),
+                     "edge_timing.rst": edge_document(args.run, run, tables)}
     except Failure as error:
         print(f"port timing: FAIL {error}")
         return 1
