@@ -76,14 +76,14 @@
    "+test=mixed",
    "+test=turnaround",
    "+test=replay",
-   "+test=replay +seed=2",
    "+test=resets",
    "+test=phase",
-   "+test=phase +seed=2",
    "+test=bursts",
    "+test=exhaustion",
    "+test=ring",
-   "+test=testmode"
+   "+test=testmode",
+   "+test=spread",
+   "+test=first_request"
   ]
  },
  "spec": "doc/specification.rst",

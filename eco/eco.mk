@@ -1,6 +1,6 @@
 # Kumasi-TSQ release 1.1 ECO
 
-.PHONY: eco-sources base eco check-base patch-record patch-picture tag-watch signoff-1.1
+.PHONY: eco-sources base eco check-base patch-record patch-picture tag-watch extra-runs signoff-1.1
 
 # Patched copies of the RTL and testbench
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -71,11 +71,11 @@ patch-picture: $(PATCH_RECORD_DIR)/patch_record.csv flow/picture_patch.tcl
 $(PATCH_RECORD_DIR)/patch_record.csv: $(PATCH_RECORD_DIR)/kumasi_tsq.def
 	$(MAKE) --no-print-directory patch-record
 
-# The tag watch: the accepted and untagged descriptors against the input buffer, on the workload
-# and exhaustion runs
+# The tag watch: the accepted and untagged descriptors against the input buffer, on the workload,
+# exhaustion and resets runs
 tag-watch: $(RTL_LIST) $(RTL_SOURCES) $(BENCH_FILES) $(SRC_ROOT)/tb/tsq_tag_watch.sv
 	@mkdir -p $(BENCH_DIR)
-	@for test in workload exhaustion; do \
+	@for test in workload exhaustion resets; do \
 		echo "tag-watch: $$test run, log in $(BENCH_DIR)/tag_watch_$$test.log"; \
 		$(SIM_RUN) --top tsq_tb -f $(RTL_LIST) models/*.v $(BENCH_FILES) $(SRC_ROOT)/tb/tsq_tag_watch.sv \
 			+test=$$test +period_ns=1.25 > $(BENCH_DIR)/tag_watch_$$test.log 2>&1 \
@@ -88,8 +88,23 @@ ifeq ($(RELEASE),1.1)
 BENCH_CHECKS += tag-watch
 endif
 
+# Runs that the sign-off's list of twelve leaves out: the second seeds of replay and phase, which
+# release 1.0's list had, and the spread runs beside the bound. Each must end with BENCH PASS.
+EXTRA_RUNS := "replay +seed=2" "phase +seed=2" spread_short spread_limit tag_limit
+extra-runs: $(RTL_LIST) $(RTL_SOURCES) $(BENCH_FILES)
+	@mkdir -p $(BENCH_DIR)
+	@failed=""; for run in $(EXTRA_RUNS); do \
+		log=$(BENCH_DIR)/extra_$$(echo $$run | tr -c 'a-z0-9_\n' '_').log; \
+		echo "extra-runs: $$run, log in $$log"; \
+		$(SIM_RUN) --top tsq_tb -f $(RTL_LIST) models/*.v $(BENCH_FILES) \
+			$$(printf '+test=%s' "$$run") +period_ns=1.25 > $$log 2>&1 \
+			&& grep -q '^BENCH PASS' $$log || { grep -E 'BENCH' $$log | tail -2; failed="$$failed $$run"; }; \
+	done; if [ -n "$$failed" ]; then echo "extra-runs: FAIL$$failed"; exit 1; fi; echo "extra-runs: PASS"
+
+
 # Sign-off of release 1.1: the base and the ECO rebuilt, the sign-off command with the frozen
-# table, the patch record, and every report and check of release 1.0
+# table, the patch record, and every report and check of release 1.0. The ECO run has no floorplan
+# of its own, so its DEF is checked against the base's floorplan and settings.
 ECO_FINAL := $(BUILD_DIR)/$(ECO_RUN)/final
 signoff-1.1:
 	$(MAKE) --no-print-directory eco
@@ -100,12 +115,13 @@ signoff-1.1:
 	$(MAKE) --no-print-directory patch-picture || failed="$$failed patch-picture"; \
 	$(MAKE) --no-print-directory clock-report RUN=$(ECO_RUN) || failed="$$failed clock-report"; \
 	$(MAKE) --no-print-directory hold-report RUN=$(ECO_RUN) || failed="$$failed hold-report"; \
-	$(MAKE) --no-print-directory check-floorplan RUN=$(ECO_RUN) FLOORPLAN_CHECK_DEF=$(ECO_FINAL)/kumasi_tsq.def \
+	$(MAKE) --no-print-directory check-floorplan RUN=$(BASE_RUN) RELEASE=1.0 FLOORPLAN_CHECK_DEF=$(ECO_FINAL)/kumasi_tsq.def \
 		|| failed="$$failed check-floorplan"; \
 	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=$(ECO_FINAL)/kumasi_tsq.v CHECK_DEF=$(ECO_FINAL)/kumasi_tsq.def \
 		|| failed="$$failed own-checks"; \
 	$(MAKE) --no-print-directory bench-checks || failed="$$failed bench-checks"; \
+	$(MAKE) --no-print-directory extra-runs || failed="$$failed extra-runs"; \
 	$(MAKE) --no-print-directory check-exceptions || failed="$$failed check-exceptions"; \
 	$(MAKE) --no-print-directory handoff RUN=$(ECO_RUN) || failed="$$failed handoff"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL$$failed"; exit 1; fi; \
-	echo "signoff: PASS, release 1.1: base, sign-off command with the frozen table, patch record, clock and hold reports, floorplan check, own checks, bench checks, exception list and hand-off set"
+	echo "signoff: PASS, release 1.1: base, sign-off command with the frozen table, patch record and pictures, clock and hold reports, floorplan check, own checks, bench checks, extra runs, exception list and hand-off set"
