@@ -301,9 +301,11 @@ that fails without its fix. The status column gives the latest run of each check
      - The tag watch counts the buffer's own pushes, clears on the packet
        domain's reset and checks at most two.
      - ``make bench-checks`` (tag watch on the ``workload``,
-       ``exhaustion`` and ``resets`` runs, and on a copy whose
-       ``pkt_desc_ready`` ignores the second entry, which it must fail)
-     - passes (run ``release_1_1``)
+       ``exhaustion`` and ``resets`` runs). It failed once, by hand, on a
+       copy whose ``pkt_desc_ready`` ignores the second entry.
+     - passes, but the ``resets`` run never has a descriptor in the buffer
+       when the packet domain enters reset, so the clear is argued from the
+       RTL and not exercised
    * - C5
      - The change of ``rob_space`` was described as a change of its data
        input. Its reset, enable and data are the same in both releases, and

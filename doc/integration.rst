@@ -5,7 +5,13 @@ Kumasi-TSQ is handed over as one routed, flat block with its constraints for
 the functional and scan modes. This page is for the chip team that places
 four copies beside the packet processor, and for the PHY team that connects
 the link edge. Figures on this page come from the layout run ``release``
-(``make signoff`` of commit bc94578), unless a row names another run. Timing and power figures
+(``make signoff`` of commit bc94578, release 1.0), unless a row names another
+run. Release 1.1 (run ``release_1_1``) moved one register of the core to an
+ungated clock leaf and changed no cell and no other net, and its clock report
+gave the same insertion delays and skews (mean arrivals within 0.1 ps), so the
+tables hold for both
+releases. Hand over the set of run ``release_1_1`` (``make handoff
+RUN=release_1_1``). Timing and power figures
 that pass through an SRAM rest on the typical-only fakeram views and are
 estimates.
 

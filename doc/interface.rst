@@ -471,11 +471,20 @@ Full-rate bound
 ~~~~~~~~~~~~~~~
 
 With every profile dependent, each packet holds its tag for two round trips
-plus the turnaround and local latency. Full rate holds with every profile
-dependent for a round trip of up to 600 ns with a spread of up to 40 ns, and
-for any mix when round trips lie within 100 to 600 ns and at most half the
-profiles are dependent. Outside the bound the block stays correct and lowers
-``pkt_desc_ready``. The derivation is in the specification.
+plus the turnaround and local latency, 2R + 40 ns in all, and the link has no
+spare slot. Full rate holds with every profile dependent for a constant round
+trip of up to 620 ns. Where round trips vary from R - S to R, the responses
+can bunch, and a queue of first requests builds that only a missed take or a
+thinning of the responses drains. How deep it grows depends on the order of
+the round trips: full rate held for R + 2S up to 610 ns in the worst order
+found (40 ns of spread at 530 ns, or 5 ns at 600 ns), and with random round
+trips of 580 ns and 600 ns when some first searches miss, as in a TCAM with
+one miss in eight. Full rate holds for any mix when round trips lie within
+100 to 600 ns and at most half the profiles are dependent. Outside these
+bounds, and for each resend while every profile is dependent, the block stays
+correct and lowers ``pkt_desc_ready``. The derivation and the runs that
+measured it are in the specification (sections Tag pool and Round-trip
+spread).
 
 Dependent turnaround is counted from the ``clk_link_out`` edge at which the
 block samples an accepted first response of a dependent profile to the edge

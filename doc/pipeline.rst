@@ -123,8 +123,10 @@ of the key length and ``NUM_SELECTORS`` are loaded as zero.
 The head waits in the input buffer while no tag is prefetched or all 512
 reorder-buffer entries are in use. The free picker clears a tag from the free
 list when it offers it, and the tail counts an entry from the cycle after the
-take. The entry flag is registered from the tail, and takes are a packet
-cycle apart, so the flag is exact at every take. A waiting head is not
+take. The entry flag ``rob_space`` is registered from the tail and the head in
+every valid core cycle on the ungated core clock (in release 1.0 only while
+the request path was clocked), and takes are a packet cycle apart, so the flag
+is exact at every take. A waiting head is not
 popped, the second buffer entry fills behind it, and ``tsq_pkt_in`` then
 drops ``pkt_desc_ready`` on its own. Every tag and every entry can therefore
 hold a packet, which the full-rate bound of the interface relies on.
@@ -480,8 +482,9 @@ The link gate leaves out ``phase_valid``, because the core cycle before a link
 edge can be a held cycle and the gate samples its enable then. The ungated
 registers are the ``lnk_rx`` port register (no reset, the core drops its words
 while the link is in reset), the core receive register (plain
-enable in phases 0 and 2), ``accept_ok``, the drain counter and the
-read-repeat registers of the macros.
+enable in phases 0 and 2), ``accept_ok``, the builder's ``rob_space`` flag
+(from release 1.1 on), the drain counter and the read-repeat registers of the
+macros.
 
 Behaviour where the interface leaves a choice
 ---------------------------------------------

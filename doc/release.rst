@@ -1,8 +1,105 @@
-Kumasi-TSQ release 1.0
-======================
+Kumasi-TSQ releases
+===================
+
+Each release is named by the commit that builds it. Release 1.1 is the
+current one, and release 1.0 can still be built from the same checkout.
+
+Release 1.1
+-----------
+
+Release 1.1 is built by ``make signoff`` from this checkout. It is release 1.0's routed layout
+with one functional change made by an ECO: the builder's ``rob_space`` flag
+follows the reorder buffer in every core cycle, so the first descriptor after
+``rst_n`` and the first after a full ROB reach the PHY 12 core cycles after
+acceptance, as the specification gives, instead of 16. Nothing else in the
+design changed. The RTL and testbench changes are the patches in ``eco/``,
+applied by make to copies of ``rtl/`` and ``tb/``, which stay those of release
+1.0.
+
+The ECO runs as make stages (``make eco``, ``eco/eco.mk``):
+
+#. Release 1.0 is rebuilt from the sources (run ``release``) and its DEF held
+   to the hash in ``eco/release_1_0.sha256`` (``make check-base``).
+#. The patched RTL is synthesized, and ``scripts/eco_patch.py`` finds the
+   endpoints whose function changed by simulating random states of both
+   syntheses and of the layout netlist. It copies the new cones of those
+   endpoints into the layout, matched to the layout's nets by function,
+   because synthesis restructures logic far from a change and the layout's
+   repair renames and inverts nets.
+#. ``flow/patch.tcl`` applies the patch to release 1.0's finished database,
+   sweeps the gates left without a load, places new cells in free sites with
+   every base cell locked, and routes again only the nets whose pins changed.
+#. The flow's own ECO stage repairs setup, hold, slew and load only where they
+   fail, and the finish stage fills the rows. The GDS, the views and the
+   picture follow as for any run.
+#. ``make patch-record`` writes the cells added, removed, resized and moved,
+   the clock pins moved and the nets rerouted, and checks that the sign-off
+   configuration's ``[frozen]`` exceptions name exactly the changed cells.
+   ``make patch-picture`` draws the die and a close-up with the patch marked.
+
+For this change the patch moved one clock pin and rerouted two clock leaf
+nets; no cell was added, removed, resized or moved (``runs/eco_release_1_1.rst``).
+Release 1.1 is signed off with ``signoff/kumasi_tsq_1_1.toml``, which has the
+limits of release 1.0 and a ``[frozen]`` table that starts from release 1.0's
+final DEF and keeps the ports, pins, pin order, outline, placement and clock
+tree, with the one reclocked register excepted.
+
+Verdict of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's layout, run ``release_1_1``, was signed off in this checkout
+with ``signoff run signoff/kumasi_tsq_1_1.toml --record``, which ended with
+``SIGNOFF PASS kumasi_tsq_1_1: 29 passed`` (not applicable: antenna, rebuilt,
+levels, faults, and record in the recording run). The frozen check passed on
+all six kept properties, with one clock sink changed as its exception names,
+and the equivalence check proved the layout equal to the resynthesized
+netlist. The source checks were then run again with the final testbench
+(``--only lock,design,bench,coverage,mutants --record``). The clock and hold
+reports, the own checks, the bench checks, the extra runs and the patch
+record passed on the same layout (``runs/eco_release_1_1.rst``).
+
+==================================  ==========================  ==========================
+Figure                              Release 1.0 (``release``)   Release 1.1 (``release_1_1``)
+==================================  ==========================  ==========================
+Setup WNS at SS, both modes         +63.5 ps                    +63.5 ps
+Hold WNS at FF, both modes          +7.7 ps                     +7.6 ps
+Cells added, removed, resized                                   0, 0, 0
+Nets rerouted                                                   2
+Hold cells                          3,567                       3,567
+Core tree insertion at SS           330.7 ps                    330.7 ps
+Skew in a domain / at a crossing    27.7 ps / 29.1 ps           27.7 ps / 29.1 ps
+Static IR drop, VDD / VSS           0.80% / 0.76%               0.80% / 0.76%
+Power (sign-off workload)           89.56 mW                    89.56 mW
+Idle standard-cell power            6.7%                        6.7%
+Mutants, all / control              27 of 30 / 16 of 20         27 of 30 / 16 of 20
+Coverage, lines / branches          99.3% / 92.8%               99.3% / 92.8%
+First request after ``rst_n``       16 core cycles              12 core cycles
+==================================  ==========================  ==========================
+
+Full-rate bound
+~~~~~~~~~~~~~~~
+
+Release 1.1 was also to hold full rate with every profile dependent at 600 ns
+of round trip with 40 ns of spread, as the interface document promised. It
+does not, and neither does release 1.0. With every first search hitting the
+link has no spare slot, second requests never wait, and a queue of first
+requests that bunched responses leave behind drains only through missed
+takes. In the worst arrangement of round trips found (runs ``spread``,
+``spread_short`` and ``spread_limit``), full rate held for R + 2S up to
+610 ns. At 560 ns to 600 ns the queue held about 30 more packets than the
+256 tags allow, where the remedies considered (a smaller tag reserve, of
+which the design has none, or 7 core cycles less latency) would free about
+two. The specification and the interface document now state the measured
+bound (specification, sections Tag pool and Round-trip spread; design review
+row C1), and the block stays correct outside it.
+
+
+Release 1.0
+-----------
 
 Release 1.0 is the routed ``kumasi_tsq`` block of run ``release``, built from
-the sources of the tagged commit (``v1.0``) with ``make signoff``. It holds
+the sources of commit da69b3c with ``make signoff RELEASE=1.0`` (the tag
+``v1.0`` names the same commit where it exists). It holds
 the RTL and its testbench, the constraints of the ``func`` and ``scan``
 modes, the flow from synthesis to GDS, the sign-off configuration with the
 specification's limits, and the documents. The hand-off set of a run
@@ -10,8 +107,8 @@ specification's limits, and the documents. The hand-off set of a run
 the routed netlist, SPEF and the SDC of both modes, with a manifest
 (integration notes, section Hand-off views). Nothing generated is committed.
 
-Verdict
--------
+Verdict of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` of commit bc94578 ended with ``SIGNOFF PASS kumasi_tsq: 28
 passed`` (not applicable: frozen, antenna, rebuilt, levels, faults, and record
@@ -49,8 +146,8 @@ Coverage, lines / branches          99.3% / 92.8%               90% / 90%
 Every figure is that of run ``release`` (``runs/signoff_release.rst``,
 ``runs/runs.csv``).
 
-What was not checked, or rests on estimates
--------------------------------------------
+What was not checked in release 1.0, or rests on estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * Timing and power through the SRAMs rest on the typical-only fakeram views
   and are estimates, and so is the IR drop, which takes 3 mW for each active
@@ -69,16 +166,17 @@ What was not checked, or rests on estimates
 * Hold is judged at FF with 7.7 ps to spare. Timing inside a chip-level flat
   run may come out a few picoseconds worse than the block alone.
 
-Known limitations
------------------
+Known limitations of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The first descriptor after ``rst_n``, and the first that waits for a full
   ROB, are taken one packet cycle late, and the first request of such a
   packet reaches the PHY 16 core cycles after acceptance rather than 12
   (specification, section Tag pool).
-* Full rate holds with a round-trip spread of about 31 ns when every packet
-  is dependent at 600 ns. Outside that the block stays correct and throttles
-  ``pkt_desc_ready``.
+* The specification stated full rate with a round-trip spread of about 31 ns
+  when every packet is dependent at 600 ns. Release 1.1's runs show that a
+  worse arrangement of round trips loses full rate at 10 ns of spread there,
+  on both releases (specification, section Round-trip spread).
 * A PHY that repeats an answer can alias after 16 sends of one tag within
   ``DRAIN_LIMIT``. The interface forbids repeated answers.
 * The trunk from ``clk_core`` to the delay chain takes 55 ps at SS, against

@@ -84,10 +84,11 @@ Tag pool
 Tags are handed out from a free list, in the way the cell store of a switch
 port processor hands out buffer pointers from a free list that is sized above
 what its path can hold ("IPP Signal Description", Working Note ARL-96-06,
-section "Test Signals"). A dependent packet holds its tag from acceptance until
-its result is written into the ROB, which is two round trips plus the local
-latency of the block. The cycle counts follow from the pipeline document, with
-the new-request queue empty:
+section "Test Signals"). A tag is taken with its descriptor and is free again
+once the free picker can offer it to the next descriptor. Takes happen only
+in phase 0, so a tag's life is a whole number of packet cycles. For a
+dependent packet with both searches hitting and the new-request queue empty,
+the cycle counts follow from the pipeline document:
 
 .. list-table::
    :header-rows: 1
@@ -101,79 +102,115 @@ the new-request queue empty:
      - 15 ns
    * - First round trip
      -
-     - 600 ns
+     - R
    * - Response to the second request at the PHY (turnaround)
      - 10
      - 12.5 ns
    * - Second round trip
      -
-     - 600 ns
+     - R
    * - Second response to the ROB write
      - 5
      - 6.25 ns
+   * - ROB write until the free picker offers the tag
+     - 2
+     - 2.5 ns
+   * - Wait for the next phase 0
+     - 3
+     - 3.75 ns
    * - Tag life
-     -
-     - 1,233.75 ns
+     - 32
+     - 2R + 40 ns
 
 The turnaround here runs to the PHY's sample, one link cycle after the edge
 that launches the request, at which the interface document ends it (8 cycles).
-At one packet per 5 ns the tag life needs 247 tags.
 
-Two descriptors are taken one packet cycle later than this table assumes: the
-first after ``rst_n``, and the first that waits for a full ROB. The builder's
-``rob_space`` flag is cleared by the reset and loaded only while the request
-path is clocked, so it turns true one packet cycle after the entry is free,
-and the first request of such a packet reaches the PHY 16 core cycles after
-acceptance. Neither case occurs at full rate, so the tag life above stands.
+The builder keeps no tag in reserve. It takes the head of the two-entry input
+buffer in phase 0 only when the free picker offers a tag and a reorder-buffer
+entry is free, so every one of the 256 tags and 512 entries can carry a
+packet. A descriptor that arrives while no tag is free waits in the buffer,
+and ``pkt_desc_ready`` falls once both entries are full. At most two accepted
+descriptors are therefore without a tag at any time, which the tag watch
+checks (``make bench-checks``).
 
-The builder accepts descriptors only while at least 4 tags are free, which
-covers the descriptors already accepted and not yet given a tag. At full rate
-one of them is always about to take its tag, so up to 253 tags carry packets.
-They cover 253 x 5 ns = 1,265 ns of tag life, and 31.25 ns (6 tags) are spare
-at a round trip of 600 ns.
+At one packet per 5 ns the 256 tags cover 1,280 ns of tag life. With every
+profile dependent, every first search hitting and one constant round trip,
+full rate therefore needs 2R + 40 ns <= 1,280 ns, so R can be up to 620 ns
+(run ``tag_limit``). The ``workload`` run needs fewer tags, because its TCAM
+model returns no hit for about one first search in eight and those packets
+make one search only.
+
+The first descriptor after ``rst_n``, and the first that waits for a full ROB,
+are taken at their first phase 0 and reach the PHY 12 core cycles after
+acceptance (run ``first_request``), because the builder's ``rob_space`` flag
+follows the ROB in every core cycle. In release 1.0 the flag was loaded only
+while the request path was clocked, so both were taken one packet cycle late
+and reached the PHY after 16 core cycles.
 
 Round-trip spread
 ~~~~~~~~~~~~~~~~~
 
-When round trips differ by up to S, a response can arrive up to S earlier than
-in the steady flow. The first responses of up to S/5 packets, sent one per
-packet cycle, can therefore arrive ahead of their turn, and their second
-requests go first. A queued request can wait up to S/5 link slots behind them,
-which is S/2 ns. A dependent packet can wait in this way at both of its sends,
-so its tag life grows by up to S.
+With every profile dependent and every first search hitting, the link carries
+two requests in every packet cycle and has no spare slot. A second request is
+sent in the link slot after its first response is matched, ahead of every
+other send, so it never waits. When responses bunch, because the round trips
+of successive sends fall, second requests take slots that first requests would
+have used, and first requests queue. Such a queue does not drain by itself,
+because no slot is spare: it drains only where responses thin out again or
+where the builder misses a take for want of a tag, which leaves two slots
+free. A waiting first request holds its tag, so every packet cycle of queue
+adds a tag to the pool in use, and a queue left by one bunch can be deepened
+by the next.
 
-With every profile dependent and a round trip R, full rate needs
+How deep the queue grows depends on how the round trips are arranged, not
+only on their spread S. The spread runs use the worst arrangement found with
+a queue model of the link and then in the testbench: time is cut into windows
+of 32 core cycles, first searches get the short round trip and second searches
+the long one for four windows, and both get the short one for two. With that
+arrangement full rate held for R + 2S <= 610 ns and was lost above it, the
+same on release 1.0 and 1.1:
 
-    2 x R + 33.75 ns + S <= 1,265 ns
+================  =====  ==============  ======================  ======================
+Round trips       S      Largest first   Packet cycles with      Run
+                         request wait    ``pkt_desc_ready`` low
+================  =====  ==============  ======================  ======================
+490 to 530 ns     40 ns  105 ns          0 of 4,000              ``spread``
+500 to 540 ns     40 ns  245 ns          125 of 4,000            ``spread``, changed
+                                                                 round trips
+595 to 600 ns     5 ns   40 ns           0 of 4,000              ``spread_short``
+590 to 600 ns     10 ns  83 ns           59 of 4,000             ``spread_short``,
+                                                                 changed round trips
+560 to 600 ns     40 ns  158 ns          245 of 4,000            ``spread_limit``
+================  =====  ==============  ======================  ======================
 
-At R = 600 ns this gives S up to 31.25 ns in the worst case, in which every
-packet waits the longest at both of its sends. Without spread the round trip
-can be up to 615 ns. The spread of 40 ns stated in the interface document needs
-8.75 ns more, which a reserve of 2 tags instead of 4 (10 ns) or 7 core cycles
-less latency would give.
+The rows with changed round trips were run with the plusargs of the testbench
+(``+rtt_short``, ``+rtt_long``) on release 1.0 and are not in the sign-off's
+list of runs.
+
+Arrangements that bunch less lose less. The same two round trips of 560 ns
+and 600 ns in short alternating groups missed no take or 20 in 4,000 packet
+cycles, depending on where the groups fall, and a queue model with the two
+drawn at random for each send missed a few takes in 100,000 packets. The
+``workload`` run keeps full rate with random round trips of 580 ns and 600 ns,
+because about one first search in eight has no hit there, which leaves spare
+slots. Full rate at 600 ns with 40 ns of spread in every
+arrangement is out of reach of the design: the worst arrangement found builds
+a queue of up to about 30 first requests at 560 ns to 600 ns, which would need
+about 30 more tags than the 8-bit tag field gives, where a reserve cut by two
+tags or 7 core cycles less latency would free about two.
 
 With half of the packets dependent, spread through the stream, and round trips
-from 100 ns to 600 ns (S = 500 ns), the link carries 1.5 requests per packet
-cycle and has a quarter of its slots spare. Of the up to 100 first responses
-that arrive ahead of their turn, half make second requests, so a queued request
-waits up to 50 link slots (125 ns).
+from 100 ns to 600 ns, the link carries 1.5 requests per packet cycle and has a
+quarter of its slots spare, so a queue of first requests drains in the spare
+slots and full rate holds (``mixed`` run). Outside these bounds the block stays
+correct and lowers ``pkt_desc_ready`` (``exhaustion`` and ``spread_limit``
+runs).
 
-=======================  ===========  ===============
-Case                     Dependent    Not dependent
-=======================  ===========  ===============
-Sends                    2            1
-Life without waiting     1,233.75 ns  621.25 ns
-Waiting, at most         250 ns       125 ns
-Life                     1,483.75 ns  746.25 ns
-=======================  ===========  ===============
-
-The mean tag life is 1,115 ns, which is 223 of the 253 tags, so full rate
-holds. Outside these bounds the block stays correct and lowers
-``pkt_desc_ready`` (``exhaustion`` run).
-
-A tag that had a timed-out send stays off the free list until ``DRAIN_LIMIT``
-ticks after its last send. Each such tag lowers the spare count by one for that
-time.
+Each resend takes a link slot that would have carried a new request, and with
+every profile dependent and every search hitting no spare slot gives it back.
+The full-rate figures above therefore assume no resend. A tag that had a
+timed-out send stays off the free list until ``DRAIN_LIMIT`` ticks after its
+last send, and each such tag lowers the spare count by one for that time.
 
 Reorder buffer size
 ~~~~~~~~~~~~~~~~~~~
@@ -216,15 +253,16 @@ packet at the default ``TIMEOUT`` of 52 ticks. A timeout takes effect between
      -
      - 2,313.75 ns
 
-The builder keeps 4 ROB entries in reserve in the same way, so up to 509
-entries cover 509 x 5 ns = 2,545 ns of arrivals, and about 230 ns (46 packets)
-are spare. Waiting behind second requests adds at most the spread and still
-leaves about 200 ns. Solving the same sum for the timeout, one resend
-keeps full rate for ``TIMEOUT`` up to 63 ticks (1,260 ns). If you set it
-higher, a resend at the head of the ROB can lower ``pkt_desc_ready`` for a
-while, and the block stays correct. With every profile dependent each resend
-also takes a link slot that would have carried a new request, and the spare
-tags absorb it.
+All 512 entries can hold a packet, as all tags can, so they cover 2,560 ns of
+arrivals, and about 246 ns (49 packets) are spare. Waiting of the head's first
+request in a queue of first requests (section Round-trip spread) adds to the
+head's time and, for the arrangements of the ``spread`` runs, still leaves
+about 140 ns. Solving the same sum for the timeout, one resend keeps full rate
+for ``TIMEOUT`` up to 63 ticks (1,260 ns). If you set it higher, a resend at
+the head of the ROB can lower ``pkt_desc_ready`` for a while, and the block
+stays correct. With every profile dependent and every search hitting, each
+resend also takes a link slot that would have carried a new request, and no
+spare slot gives it back (section Round-trip spread).
 
 Clocks and modes
 ----------------
@@ -613,8 +651,9 @@ enable.
 The block is idle when the link carries idle words, no descriptor is offered,
 the ring is idle and no tag is busy or held. Then only the dividers, the phase
 counter, the gate enables, the synchronizers, the ungated registers (the
-``lnk_rx`` port register, the core receive register, ``accept_ok``, the drain
-counter and the macro read-repeat registers), the ring output register and the
+``lnk_rx`` port register, the core receive register, ``accept_ok``, the
+builder's ``rob_space`` flag from release 1.1 on, the drain counter and the
+macro read-repeat registers), the ring output register and the
 tree trunks switch. Idle standard-cell power must be at most 15% of full load.
 It is measured from the testbench's idle interval against the sustained window
 of the same ``workload`` run.

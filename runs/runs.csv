@@ -25,3 +25,5 @@ r13,2026-12-20,gds,76.9,0.0,8.1,0,0,11730.6,core M7 straps every 10.8 um; placem
 ct4,2026-12-20,gds,57.4,0.0,8.9,0,0,11725.0,tag-state gate split by quadrant in the clock stage; core insertion 330.7 ps
 release,2026-12-20,gds,63.5,0.0,7.7,0,0,11725.0,commit bc94578; whole sign-off PASS (28 passed); die 53785 um2; IR 0.80%; core insertion 330.7 ps; own and bench checks pass
 release (clean clone da69b3c),2026-12-20,gds,63.5,0.0,7.7,0,0,11725.0,tag v1.0; make signoff from a clean clone with empty build and HOME: SIGNOFF PASS 28 passed; record 21 of 21; same DEF as release
+release_1_1 (trial11),2026-12-21,gds,63.5,0.0,7.6,0,0,11725.0,ECO of release 1.0: rob_space clock pin moved to an ungated leaf; 0 cells added or removed; 2 nets rerouted; whole sign-off 29 passed and record failed (no 1.1 figures recorded yet)
+release_1_1,2026-12-21,gds,63.5,0.0,7.6,0,0,11725.0,the same layout; whole sign-off with --record: SIGNOFF PASS 29 passed; frozen applied; source checks rerun and recorded with the final testbench

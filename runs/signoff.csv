@@ -18,3 +18,23 @@ kumasi_tsq,setup_slack_ns,0.063505
 kumasi_tsq,synth_cells,68597
 kumasi_tsq,timed_endpoints,63874
 kumasi_tsq,wire_length_um,785068
+kumasi_tsq_1_1,bench_idle_end_ns,50305
+kumasi_tsq_1_1,bench_idle_start_ns,49305
+kumasi_tsq_1_1,bench_packets_per_kcycle,1000
+kumasi_tsq_1_1,bench_spread_packets_per_kcycle,1000
+kumasi_tsq_1_1,bench_sustained_end_ns,47950
+kumasi_tsq_1_1,bench_sustained_start_ns,27950
+kumasi_tsq_1_1,bench_turnaround_cycles,8
+kumasi_tsq_1_1,cell_area_um2,11725
+kumasi_tsq_1_1,core_area_um2,51760.2
+kumasi_tsq_1_1,die_area_um2,53785
+kumasi_tsq_1_1,excepted_endpoints,354
+kumasi_tsq_1_1,exceptions,12
+kumasi_tsq_1_1,hold_slack_ns,0.007627
+kumasi_tsq_1_1,max_delays_ns,1.25
+kumasi_tsq_1_1,period_ns,1.25
+kumasi_tsq_1_1,power_mw,89.5565
+kumasi_tsq_1_1,setup_slack_ns,0.063506
+kumasi_tsq_1_1,synth_cells,68492
+kumasi_tsq_1_1,timed_endpoints,63874
+kumasi_tsq_1_1,wire_length_um,785067
