@@ -93,13 +93,41 @@ two. The specification and the interface document now state the measured
 bound (specification, sections Tag pool and Round-trip spread; design review
 row C1), and the block stays correct outside it.
 
+Port timing
+~~~~~~~~~~~
+
+The timing windows of the block's edges (``doc/link_timing.rst``,
+``doc/edge_timing.rst``) count from a clock pin at the block's edge
+(``clk_link_out``, ``clk_core`` or ``clk_ring``), with the latency from that
+pin to the budgets' reference given in the tables. They are timed in the
+static timer that sign-off uses, on the parasitics of a sign-off run of the
+same layout, and 62 compared pins of the four edges agree with sign-off's
+slack within 1 ps at SS and FF (release 1.0's tables differed from it by up
+to 51 ps on the same pins).
+
+Known limitations of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Full rate with every profile dependent holds at 600 ns only for a spread of
+  about 5 ns in the worst arrangement of round trips found (section Full-rate
+  bound), and resends at full load with every profile dependent each cost a
+  packet cycle once the spare tags are used (design review, row C3).
+* The arrangement of the spread runs is the worst found by a model and by
+  trial, not a proven worst case.
+* The tag watch's ``resets`` run never has a descriptor waiting when the
+  packet domain enters reset, so that case of the watch is argued from the
+  RTL.
+* The other limitations of release 1.0 below stand, except the late first
+  request, which release 1.1 removes.
+
 
 Release 1.0
 -----------
 
-Release 1.0 is the routed ``kumasi_tsq`` block of run ``release``, built from
-the sources of commit da69b3c with ``make signoff RELEASE=1.0`` (the tag
-``v1.0`` names the same commit where it exists). It holds
+Release 1.0 is commit da69b3c, the routed ``kumasi_tsq`` block of run
+``release`` (the tag ``v1.0`` names the same commit where it exists). From
+release 1.1 on, ``make signoff RELEASE=1.0`` rebuilds it byte for byte from
+the same ``rtl/`` and ``tb/``. It holds
 the RTL and its testbench, the constraints of the ``func`` and ``scan``
 modes, the flow from synthesis to GDS, the sign-off configuration with the
 specification's limits, and the documents. The hand-off set of a run
