@@ -7,7 +7,7 @@ current one, and release 1.0 can still be built from the same checkout.
 Release 1.1
 -----------
 
-Release 1.1 is built by ``make signoff`` from this checkout. It is release 1.0's routed layout
+Release 1.1 is commit c9b0ff9. It is release 1.0's routed layout
 with one functional change made by an ECO: the builder's ``rob_space`` flag
 follows the reorder buffer in every core cycle, so the first descriptor after
 ``rst_n`` and the first after a full ROB reach the PHY 12 core cycles after
@@ -47,8 +47,19 @@ tree, with the one reclocked register excepted.
 Verdict of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1's layout, run ``release_1_1``, was signed off in this checkout
-with ``signoff run signoff/kumasi_tsq_1_1.toml --record``, which ended with
+A clean clone of commit c9b0ff9, with an empty build folder and ``HOME``,
+rebuilt release 1.0's layout with a DEF byte-identical to run ``release`` and
+made the ECO with ``make signoff``, which ended with ``SIGNOFF PASS
+kumasi_tsq_1_1: 29 passed`` (the record check within 2% on all 22 figures)
+and ``signoff: PASS`` for the patch record and pictures, the clock and hold
+reports, the floorplan check, the own checks, the bench checks, the extra
+runs, the exception list and the hand-off set. Its DEF of release 1.1 is the
+same, byte for byte, as that of the working tree's run. ``.ci/run`` passed on
+a clean clone of the same commit, 11 of 11.
+
+Before that, release 1.1's layout, run ``release_1_1``, was signed off in the
+working tree with ``signoff run signoff/kumasi_tsq_1_1.toml --record``, which
+ended with
 ``SIGNOFF PASS kumasi_tsq_1_1: 29 passed`` (not applicable: antenna, rebuilt,
 levels, faults, and record in the recording run). The frozen check passed on
 all six kept properties, with one clock sink changed as its exception names,

@@ -60,6 +60,24 @@ check passes on all eight chains.
 Sign-off
 --------
 
+Release 1.1 is commit c9b0ff9. ``make signoff`` from a clean clone of it,
+with an empty build folder and ``HOME``, ended with::
+
+    kumasi_tsq.def: OK                      (check-base, release 1.0)
+    PASS  frozen       7 of 7 items passed
+    PASS  record       22 of 22 items passed
+    SIGNOFF PASS kumasi_tsq_1_1: 29 passed; not applicable: lock, antenna,
+    rebuilt, levels, faults
+    patch_record: PASS
+    signoff: PASS, release 1.1: base, sign-off command with the frozen table,
+    patch record and pictures, clock and hold reports, floorplan check, own
+    checks, bench checks, extra runs, exception list and hand-off set
+
+The lock check had no lock folder beside the clone to compare with. Its
+release 1.1 DEF is the same, byte for byte, as the working tree's. ``.ci/run``
+on a clean clone of the same commit passed 11 of 11 steps. The runs below
+were made in the working tree before the clean clone.
+
 ``signoff run signoff/kumasi_tsq_1_1.toml --record`` on the layout ended with
 ``SIGNOFF PASS kumasi_tsq_1_1: 29 passed`` (not applicable: antenna,
 rebuilt, levels, faults, and record in the recording run), and wrote the 19

@@ -27,3 +27,4 @@ release,2026-12-20,gds,63.5,0.0,7.7,0,0,11725.0,commit bc94578; whole sign-off P
 release (clean clone da69b3c),2026-12-20,gds,63.5,0.0,7.7,0,0,11725.0,tag v1.0; make signoff from a clean clone with empty build and HOME: SIGNOFF PASS 28 passed; record 21 of 21; same DEF as release
 release_1_1 (trial11),2026-12-21,gds,63.5,0.0,7.6,0,0,11725.0,ECO of release 1.0: rob_space clock pin moved to an ungated leaf; 0 cells added or removed; 2 nets rerouted; whole sign-off 29 passed and record failed (no 1.1 figures recorded yet)
 release_1_1,2026-12-21,gds,63.5,0.0,7.6,0,0,11725.0,the same layout; whole sign-off with --record: SIGNOFF PASS 29 passed; frozen applied; source checks rerun and recorded with the final testbench
+release_1_1 (clean clone c9b0ff9),2026-12-21,gds,63.5,0.0,7.6,0,0,11725.0,release 1.1; make signoff from a clean clone with empty build and HOME: base DEF byte-identical; SIGNOFF PASS kumasi_tsq_1_1 29 passed; record 22 of 22; frozen applied; every own check; CI 11 of 11
