@@ -1,0 +1,129 @@
+# Kumasi-TSQ 1 GHz speed grade sign-off limits, from the specification's speed grade
+# The same block, macros, outline and pins as the 800 MHz grade, with the core clock at 1,000 ps.
+# Port budgets keep their absolute values, because the neighbours' delays and the PHY's interface
+# timing do not shrink with this block's clock.
+kind = "block"
+kit = "asap7"
+cells = 100000                      # twice the estimate of 50,000 instances, as for the 800 MHz grade
+
+[limits]
+ir_drop_pct = 3                     # static drop per rail
+
+[routing]
+top_layer = "M7"                    # signal routing M1 to M7
+
+[power]
+macro_mw.fakeram_256x128 = 3.75     # each active 256x128 macro: 3.0 mW at 800 MHz, scaled to 1 GHz
+macro_mw.fakeram_256x64 = 1.875     # each smaller macro: 1.5 mW at 800 MHz, scaled to 1 GHz
+macro_mw.fakeram7_64x256 = 1.875
+macro_mw.fakeram7_128x64 = 1.875
+
+[timing]
+max_delay_ns = 1.0                  # ring handshakes and reset inputs: one core period
+
+# Functional mode clocks: setup uncertainty 3% of each period, hold 10 ps
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "clk_link"
+modes = ["func"]
+period_ns = 2.0
+uncertainty_ns = [0.010, 0.060]
+
+[[timing.clock]]
+name = "clk_link_fwd"
+modes = ["func"]
+period_ns = 2.0
+uncertainty_ns = [0.010, 0.060]
+
+[[timing.clock]]
+name = "clk_pkt"
+modes = ["func"]
+period_ns = 4.0
+uncertainty_ns = [0.010, 0.120]
+
+[[timing.clock]]
+name = "clk_ring"
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.300]
+
+# Scan shift at 100 MHz on the core clock pin
+[[timing.clock]]
+name = "clk_core"
+modes = ["scan"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.300]
+
+# Any other clock in either mode
+[[timing.clock]]
+name = "*"
+modes = ["func", "scan"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.300]
+
+# Link edge (east): referenced to the forwarded clock at its pin
+[[timing.port]]
+name = "lnk_*"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+against = "pin"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Packet edge (west): clk_pkt at its mean arrival
+[[timing.port]]
+name = "pkt_*"
+modes = ["func"]
+input_ns = [0.0, 2.25]
+output_ns = [0.0, 2.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Ring (north)
+[[timing.port]]
+name = "ring_*"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Divider sync and test pins (south), and every port in scan shift
+[[timing.port]]
+name = "*"
+modes = ["func", "scan"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Sustained throughput: one packet per packet cycle
+[[goal]]
+figure = "bench_packets_per_kcycle"
+min = 1000
+
+# Dependent turnaround without contention, in core cycles
+[[goal]]
+figure = "bench_turnaround_cycles"
+max = 14
+
+# The 800 MHz grade's die, 190.08 x 282.96 um, so that the grade drops into the same place
+[[goal]]
+figure = "die_area_um2"
+max = 54000
+
+[[goal]]
+figure = "die_width_um"
+min = 190.07
+max = 190.09
+
+[[goal]]
+figure = "die_height_um"
+min = 282.95
+max = 282.97
