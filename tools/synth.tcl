@@ -42,11 +42,20 @@ flow_source $platform/setRC.tcl
 # Bar cells that the kit bars, flops without a scan twin, scan flops and clock gates
 # (these two come from the scan swap and the RTL), and SLVT logic. SLVT is kept for the
 # clock cells that the RTL instantiates, to hold the SLVT share of cells down.
-set_dont_use {
+set dont_use {
     *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
     DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx* SDF* ICG*
     *_ASAP7_75t_SL
 }
+set synth_effort medium
+
+# A speed grade's settings may change the cell list and the effort (SYNTH_SETTINGS names its file).
+# A release of the 800 MHz grade is built without them.
+if {[info exists ::env(SYNTH_SETTINGS)] && $::env(SYNTH_SETTINGS) ne ""} {
+    puts "synth: settings from $::env(SYNTH_SETTINGS)"
+    source $::env(SYNTH_SETTINGS)
+}
+set_dont_use $dont_use
 
 # Keep every register of the source under its own name and polarity, so that register
 # records and equivalence checks pair them with the RTL
@@ -87,7 +96,7 @@ set_dont_touch $kit_cells
 set gates [llength [lsearch -all [lmap cell $kit_cells { get_property $cell ref_name }] ICG*]]
 puts "synth: kept [llength $kit_cells] instantiated kit cells, $gates of them clock gates"
 
-synthesize -effort medium -stages $out_dir/stages
+synthesize -effort $synth_effort -stages $out_dir/stages
 
 # Write the netlist and the constraints that the layout reads
 write_netlist $out_dir/kumasi_tsq.v

@@ -17,11 +17,11 @@ MACRO_LIBS := $(foreach macro,fakeram_256x64 fakeram_256x128 fakeram7_64x256 fak
 	$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
 # Synthesis of the release's RTL file list, with the functional constraints
-$(SYNTH_DIR)/kumasi_tsq.v: $(RTL_LIST) $(RTL_SOURCES) $(CONSTRAINTS) tools/synth.tcl
+$(SYNTH_DIR)/kumasi_tsq.v: $(RTL_LIST) $(RTL_SOURCES) $(CONSTRAINTS) tools/synth.tcl $(SYNTH_SETTINGS)
 	@echo "synthesis: $(SYNTH_DIR)"
 	@mkdir -p $(SYNTH_DIR)
 	@/usr/bin/time -f 'synthesis: %e s, %M KB' -o $(SYNTH_DIR)/synth.time \
-		env SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH) tools/synth.tcl $(RTL_LIST) $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 \
+		env SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_SETTINGS=$(SYNTH_SETTINGS) $(SYNTH) tools/synth.tcl $(RTL_LIST) $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 \
 		|| { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@cat $(SYNTH_DIR)/synth.time
 	@grep -E 'FLOW-04[0-6]|^synth:' $(SYNTH_DIR)/synth.log
