@@ -15,23 +15,47 @@ LAYOUT_DIR := $(RUN_DIR)/layout
 
 # Releases. Release 1.0 is built from rtl/ and tb/ by the whole flow (RELEASE=1.0, run release).
 # Release 1.1 (the default) is an ECO on the routed layout of 1.0: its RTL and testbench changes are
-# the patches in eco/, applied to copies under build/eco/src (eco/eco.mk).
+# the patches in eco/, applied to copies under build/eco/src (eco/eco.mk). Both are the 800 MHz
+# grade. Release 2.0 (RELEASE=2.0, run release_2_0) is the 1 GHz grade: release 1.1's sources with
+# the grade's own changes in grade_1000/, laid out afresh by the whole flow (grade_1000/grade.mk).
 RELEASE ?= 1.1
 BASE_RUN := release
 ECO_RUN := release_1_1
+GRADE_RUN := release_2_0
 ECO_SRC := $(BUILD_DIR)/eco/src
+GRADE_SRC := $(BUILD_DIR)/grade_1000/src
+SIGNOFF_CONFIG.1.0 := signoff/kumasi_tsq.toml
+SIGNOFF_CONFIG.1.1 := signoff/kumasi_tsq_1_1.toml
+SIGNOFF_CONFIG.2.0 := signoff/kumasi_tsq_1000.toml
 ifeq ($(RELEASE),1.0)
 SRC_ROOT := .
 RTL_LIST := rtl/files.f
 else ifeq ($(RELEASE),1.1)
 SRC_ROOT := $(ECO_SRC)
 RTL_LIST := $(ECO_SRC)/files.f
+else ifeq ($(RELEASE),2.0)
+SRC_ROOT := $(GRADE_SRC)
+RTL_LIST := $(GRADE_SRC)/files.f
+SYNTH_SETTINGS := tools/synth_1000.tcl
+export FLOW_GRADE_SETTINGS := $(CURDIR)/grade_1000/flow.tcl
 else
-$(error RELEASE is 1.0 or 1.1, not $(RELEASE))
+$(error RELEASE is 1.0, 1.1 or 2.0, not $(RELEASE))
 endif
+SIGNOFF_CONFIG := $(SIGNOFF_CONFIG.$(RELEASE))
+
+# The core period of the release's grade, in ps, from the mode variables of its sign-off
+# configuration: the one place that sets it. Every tool that reads the constraints gets it.
+CORE_PERIOD_PS := $(sort $(shell sed -n 's/.*CORE_PERIOD_PS = "\([0-9]*\)".*/\1/p' $(SIGNOFF_CONFIG)))
+ifneq ($(words $(CORE_PERIOD_PS)),1)
+$(error $(SIGNOFF_CONFIG) gives the core period '$(CORE_PERIOD_PS)', not one value)
+endif
+export CORE_PERIOD_PS
+# The bench's core period in ns, as sign-off gives it from the design description
+BENCH_PERIOD_NS := $(shell awk 'BEGIN { printf "%g", $(CORE_PERIOD_PS) / 1000 }')
+
 RTL_SOURCES := $(shell cat $(RTL_LIST) 2>/dev/null)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
-LAYOUT_SETTINGS := flow/config.tcl flow/load.tcl
+LAYOUT_SETTINGS := flow/config.tcl flow/load.tcl $(FLOW_GRADE_SETTINGS)
 
 .PHONY: all synth floorplan place check-floorplan equivalence ci-flow early ci-signoff own-test
 
@@ -156,9 +180,11 @@ hold-report: $(LAYOUT_DIR)/finish.odb scripts/hold_report.tcl scripts/hold_repor
 
 # Floorplan and scan targets, on the placed design (or the DEF named) and the layout settings
 FLOORPLAN_CHECK_DEF ?= $(LAYOUT_DIR)/place.def
+FLOORPLAN_CHECK_FLAGS := $(if $(FLOW_GRADE_SETTINGS),--config $(FLOW_GRADE_SETTINGS) \
+	--same-as $(BUILD_DIR)/$(ECO_RUN)/final/kumasi_tsq.def)
 check-floorplan: $(LAYOUT_DIR)/place.odb
 	python3 scripts/check_floorplan.py --def $(FLOORPLAN_CHECK_DEF) --floorplan-def $(LAYOUT_DIR)/floorplan.def \
-		--config flow/config.tcl --lef-dir $(PLATFORM_DIR)/lef
+		--config flow/config.tcl $(FLOORPLAN_CHECK_FLAGS) --lef-dir $(PLATFORM_DIR)/lef
 
 equivalence: $(RUN_DIR)/equivalence/pass
 
@@ -170,8 +196,6 @@ early: $(LAYOUT_DIR)/place.odb
 	signoff run signoff/kumasi_tsq.toml --early $(LAYOUT_DIR)/place.def
 
 # Sign-off groups that need only the sources of the release: lock, design, testbench, coverage and mutants
-SIGNOFF_CONFIG.1.0 := signoff/kumasi_tsq.toml
-SIGNOFF_CONFIG.1.1 := signoff/kumasi_tsq_1_1.toml
 ci-signoff: $(RTL_LIST)
 	signoff run $(SIGNOFF_CONFIG.$(RELEASE)) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff-ci-$(RELEASE)
 
@@ -192,7 +216,7 @@ gate-watch: $(RTL_LIST) $(RTL_SOURCES) $(BENCH_FILES) $(SRC_ROOT)/tb/tsq_gate_wa
 	@for test in workload phase; do \
 		echo "gate-watch: $$test run, log in $(BENCH_DIR)/gate_watch_$$test.log"; \
 		$(SIM_RUN) --top tsq_tb -f $(RTL_LIST) models/*.v $(BENCH_FILES) $(SRC_ROOT)/tb/tsq_gate_watch.sv \
-			+test=$$test +period_ns=1.25 > $(BENCH_DIR)/gate_watch_$$test.log 2>&1 \
+			+test=$$test +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/gate_watch_$$test.log 2>&1 \
 			&& grep -q '^BENCH PASS' $(BENCH_DIR)/gate_watch_$$test.log \
 			|| { grep -E 'gate watch|BENCH' $(BENCH_DIR)/gate_watch_$$test.log | tail -5; echo "gate-watch: FAIL $$test"; exit 1; }; \
 		grep -E 'gate watch:' $(BENCH_DIR)/gate_watch_$$test.log | tail -1; \
@@ -277,3 +301,4 @@ signoff-1.0:
 	echo "signoff: PASS, sign-off command, clock and hold reports, floorplan check, own checks, bench checks, exception list and hand-off set"
 
 include eco/eco.mk
+include grade_1000/grade.mk

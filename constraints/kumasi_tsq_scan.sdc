@@ -3,6 +3,13 @@
 source /opt/signoff/sdc.tcl
 set constraints_dir [file dirname [info script]]
 
+# The functional core period in ps, from CORE_PERIOD_PS as in the functional mode; it bounds the
+# reset inputs below. The shift clock is the same in every speed grade.
+if {![info exists ::env(CORE_PERIOD_PS)]} {
+    error "CORE_PERIOD_PS is not set: the core period has no default"
+}
+set core_period $::env(CORE_PERIOD_PS)
+
 # Shift clock
 create_clock -name clk_core -period 10000 [get_ports clk_core]
 set_clock_uncertainty -setup 300 [get_clocks clk_core]
@@ -35,7 +42,7 @@ set_output_delay {*}$outside -min 0 $outputs
 # The reset inputs stay asynchronous in shift and feed only two-flop synchronizers, so their path is
 # bounded to one core period of the functional clock.
 set reset_inputs [get_ports {rst_n rst_link_n rst_ring_n}]
-set_max_delay 1250 -ignore_clock_latency -from $reset_inputs
+set_max_delay $core_period -ignore_clock_latency -from $reset_inputs
 
 # A synchronizer's first stage has no hold relation to the reset input.
 set_false_path -hold -from $reset_inputs

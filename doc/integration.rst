@@ -261,14 +261,14 @@ bc94578 with 8 exceptions in func and 4 in scan).
      - Every clock mux selects the delayed core clock and the chains shift.
      - The scan mode's definition; ``make scan-shift`` shifts every chain of
        the routed netlist with both at 1
-   * - ``set_max_delay 1250 -ignore_clock_latency`` from ``rst_n``,
+   * - ``set_max_delay $core_period -ignore_clock_latency`` from ``rst_n``,
        ``rst_link_n`` and ``rst_ring_n``, with ``set_false_path -hold``
      - func, scan
      - Each reset input is asynchronous and feeds only the first stage of a
        two-flop synchronizer, so its path is bounded to one core period.
      - Two-flop synchronizers, named in the sign-off's reset crossings and
        checked there for structure
-   * - ``set_max_delay 1250 -ignore_clock_latency`` between ``clk_ring`` and
+   * - ``set_max_delay $core_period -ignore_clock_latency`` between ``clk_ring`` and
        ``clk_core`` both ways, with ``set_false_path -hold``
      - func
      - The ring node and the core exchange commands by a four-phase request

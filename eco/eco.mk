@@ -78,7 +78,7 @@ tag-watch: $(RTL_LIST) $(RTL_SOURCES) $(BENCH_FILES) $(SRC_ROOT)/tb/tsq_tag_watc
 	@for test in workload exhaustion resets; do \
 		echo "tag-watch: $$test run, log in $(BENCH_DIR)/tag_watch_$$test.log"; \
 		$(SIM_RUN) --top tsq_tb -f $(RTL_LIST) models/*.v $(BENCH_FILES) $(SRC_ROOT)/tb/tsq_tag_watch.sv \
-			+test=$$test +period_ns=1.25 > $(BENCH_DIR)/tag_watch_$$test.log 2>&1 \
+			+test=$$test +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/tag_watch_$$test.log 2>&1 \
 			&& grep -q '^BENCH PASS' $(BENCH_DIR)/tag_watch_$$test.log \
 			|| { grep -E 'tag watch|BENCH' $(BENCH_DIR)/tag_watch_$$test.log | tail -5; echo "tag-watch: FAIL $$test"; exit 1; }; \
 		grep -E 'tag watch:' $(BENCH_DIR)/tag_watch_$$test.log | tail -1; \
@@ -97,8 +97,9 @@ extra-runs: $(RTL_LIST) $(RTL_SOURCES) $(BENCH_FILES)
 		log=$(BENCH_DIR)/extra_$$(echo $$run | tr -c 'a-z0-9_\n' '_').log; \
 		echo "extra-runs: $$run, log in $$log"; \
 		$(SIM_RUN) --top tsq_tb -f $(RTL_LIST) models/*.v $(BENCH_FILES) \
-			$$(printf '+test=%s' "$$run") +period_ns=1.25 > $$log 2>&1 \
+			$$(printf '+test=%s' "$$run") +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 \
 			&& grep -q '^BENCH PASS' $$log || { grep -E 'BENCH' $$log | tail -2; failed="$$failed $$run"; }; \
+		grep -E '^FIGURE' $$log | sed 's/^/extra-runs:   /'; \
 	done; if [ -n "$$failed" ]; then echo "extra-runs: FAIL$$failed"; exit 1; fi; echo "extra-runs: PASS"
 
 

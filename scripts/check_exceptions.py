@@ -235,6 +235,9 @@ class Reader:
         text = word.text
         if text.startswith("[") and text.endswith("]") and matching_bracket(text) == len(text) - 1:
             return self.call(text[1:-1], path)
+        environment = re.fullmatch(r"\$(?:::)?env\((\w+)\)", text)
+        if environment:
+            return os.environ.get(environment.group(1), Unresolved(text))
         whole = re.fullmatch(r"\$\{?(?:::)?(\w+)\}?", text)
         if whole:
             return self.variables.get(whole.group(1), Unresolved(text))
@@ -471,7 +474,7 @@ def read_table(path, modes):
             if mode not in modes:
                 fault(f"table row {number} ({short(text)}) names mode {mode}, which has no SDC here")
         try:
-            entry["atoms"] = row_atoms(text)
+            entry["atoms"] = row_atoms(text, shared_variables(modes))
         except Unreadable as problem:
             fault(f"table row {number} ({short(text)}): {problem}")
         entries.append(entry)
@@ -516,7 +519,17 @@ def short(text):
 ROLE_WORDS = {"on", "from", "to", "through", "between"}
 
 
-def row_atoms(text):
+def shared_variables(modes):
+    """Variables that every mode's SDC sets to the same string, which a row's literal may name"""
+    shared = None
+    for reader in modes.values():
+        values = {name: value for name, value in reader.variables.items() if isinstance(value, str)}
+        shared = values if shared is None else {name: value for name, value in shared.items()
+                                                if values.get(name) == value}
+    return shared or {}
+
+
+def row_atoms(text, variables=None):
     tokens = re.findall(r"``(.+?)``|(\w+)", text)
     clauses, current = [], []
     for literal, word in tokens:
@@ -532,7 +545,7 @@ def row_atoms(text):
         literals = [index for index, (literal, _) in enumerate(clause) if literal]
         if not literals or not re.match(r"(set|create)_\w+", clause[literals[0]][0]):
             raise Unreadable(f"no command literal in '{' '.join(l or w for l, w in clause)}'")
-        command, flags, value, roles = parse_literal(clause[literals[0]][0])
+        command, flags, value, roles = parse_literal(clause[literals[0]][0], variables)
         role = None
         for literal, word in clause[literals[0] + 1:]:
             if word in ROLE_WORDS:
@@ -549,11 +562,13 @@ def row_atoms(text):
     return found
 
 
-def parse_literal(literal):
+def parse_literal(literal, variables=None):
     commands, _ = split_script(literal, "table")
     if len(commands) != 1 or commands[0].name not in EXCEPTIONS:
         raise Unreadable(f"``{literal}`` is not an exception command")
-    exception = Reader("table").parse(commands[0], "table", "table")
+    reader = Reader("table")
+    reader.variables = dict(variables or {})
+    exception = reader.parse(commands[0], "table", "table")
     return exception["command"], set(exception["flags"]), exception["value"], exception["roles"]
 
 

@@ -17,11 +17,15 @@ gds = "build/$run/final/kumasi_tsq.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/kumasi_tsq_func.sdc"]
+# The 800 MHz grade's core period, which the constraints and the build read
+vars = { CORE_PERIOD_PS = "1250" }
 
 # Scan shift
 [[mode]]
 name = "scan"
 sdc = ["constraints/kumasi_tsq_scan.sdc"]
+# The 800 MHz grade's core period, which the constraints and the build read
+vars = { CORE_PERIOD_PS = "1250" }
 
 # Macros, with the project's own models
 [[macro]]

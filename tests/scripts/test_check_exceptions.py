@@ -21,12 +21,15 @@ def copies(tmp_path):
     return tmp_path
 
 
-def run_check(folder):
+def run_check(folder, period="1250"):
+    environment = {name: value for name, value in os.environ.items() if name != "CORE_PERIOD_PS"}
+    if period is not None:
+        environment["CORE_PERIOD_PS"] = period
     result = subprocess.run([sys.executable, SCRIPT,
                              "--sdc", f"func={folder}/constraints/kumasi_tsq_func.sdc",
                              "--sdc", f"scan={folder}/constraints/kumasi_tsq_scan.sdc",
                              "--doc", f"{folder}/doc/integration.rst"],
-                            capture_output=True, text=True, timeout=60)
+                            capture_output=True, text=True, timeout=60, env=environment)
     print(result.stdout, result.stderr)
     return result
 
@@ -58,6 +61,28 @@ def test_real_files_pass(copies):
     assert "4 exceptions in mode scan" in result.stdout
     assert "not reading /opt/signoff/sdc.tcl" in result.stdout
     assert result.stdout.strip().splitlines()[-1].startswith("check-exceptions: PASS")
+
+
+@pytest.mark.parametrize("period", ["1250", "1000"])
+def test_period_of_each_grade_resolves(copies, period):
+    result = run_check(copies, period)
+    assert result.returncode == 0
+    assert f"set_max_delay {period} -ignore_clock_latency -from {{rst_n rst_link_n rst_ring_n}}" in result.stdout
+
+
+def test_period_unset_cannot_run(copies):
+    result = run_check(copies, None)
+    assert result.returncode == 2
+    assert "cannot resolve the value of set_max_delay" in result.stdout.splitlines()[-1]
+
+
+def test_row_with_literal_period_fails_other_grade(copies):
+    edit(copies / "doc" / "integration.rst", "``set_max_delay $core_period -ignore_clock_latency`` from",
+         "``set_max_delay 1250 -ignore_clock_latency`` from")
+    assert run_check(copies, "1250").returncode == 0
+    result = run_check(copies, "1000")
+    assert result.returncode == 1
+    assert any("set_max_delay 1000" in line and "has no table row" in line for line in failures(result))
 
 
 def test_exception_without_row_fails(copies):
@@ -95,7 +120,7 @@ def test_removed_row_fails(copies):
 
 def test_row_without_exception_fails(copies):
     edit(copies / "constraints" / "kumasi_tsq_scan.sdc",
-         "set_max_delay 1250 -ignore_clock_latency -from $reset_inputs\n", "")
+         "set_max_delay $core_period -ignore_clock_latency -from $reset_inputs\n", "")
     result = run_check(copies)
     assert result.returncode == 1
     found = failures(result)
@@ -124,7 +149,7 @@ def test_exception_without_comment_fails(copies):
 
 def test_grouping_does_not_matter(copies):
     edit(copies / "constraints" / "kumasi_tsq_func.sdc",
-         "set_max_delay 1250 -ignore_clock_latency -from $reset_inputs\n",
+         "set_max_delay $core_period -ignore_clock_latency -from $reset_inputs\n",
          "set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n rst_link_n}]\n\n"
          "# The ring reset is bounded in the same way.\n"
          "set_max_delay 1250.0 -from [get_ports rst_ring_n] -ignore_clock_latency\n")
