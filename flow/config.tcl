@@ -134,6 +134,12 @@ set eco_electrical_margin 10
 # Finish
 set fill_cells [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
 
+# Settings of a speed grade other than the 800 MHz one, which change the settings above
+if {[info exists ::env(FLOW_GRADE_SETTINGS)] && $::env(FLOW_GRADE_SETTINGS) ne ""} {
+    puts "flow: speed grade settings from $::env(FLOW_GRADE_SETTINGS)"
+    source $::env(FLOW_GRADE_SETTINGS)
+}
+
 # Trial settings of an experiment run, read last. A release run is built without them.
 if {[info exists ::env(FLOW_TRIAL_SETTINGS)]} {
     puts "flow: trial settings from $::env(FLOW_TRIAL_SETTINGS)"

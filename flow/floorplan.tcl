@@ -38,6 +38,13 @@ set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
 set core_width [expr {sqrt($core_area / $aspect_height_over_width)}]
 set sites [expr {int(ceil($core_width / $site_width))}]
 set rows [expr {int(ceil($core_width * $aspect_height_over_width / $row_height))}]
+
+# A speed grade that drops into another grade's place keeps its core, in sites and rows, whatever
+# its synthesis gives; its starting utilization is then recorded below.
+if {[info exists fixed_core_sites_rows]} {
+    lassign $fixed_core_sites_rows sites rows
+    puts "flow: core held at $sites sites by $rows rows"
+}
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]

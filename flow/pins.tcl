@@ -8,6 +8,36 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set middle [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
 
+proc copy_pins {path} {
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    set section [string range $text [string first "\nPINS " $text] [string first "\nEND PINS" $text]]
+    set pattern {- (\S+) \+ NET \S+ \+ DIRECTION \w+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) N ;}
+    set copied {}
+    foreach {match name layer left bottom right top x y} [regexp -all -inline -- $pattern $section] {
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            error "pin $name of $path is no port of this design"
+        }
+        foreach bpin [$bterm getBPins] {
+            odb::dbBPin_destroy $bpin
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $left}] [expr {$y + $bottom}] \
+            [expr {$x + $right}] [expr {$y + $top}]
+        $bpin setPlacementStatus PLACED
+        lappend copied $name
+    }
+    set ports [lsort [ports_named *]]
+    if {[lsort $copied] ne $ports} {
+        error "[llength $copied] pins copied from $path, for [llength $ports] ports"
+    }
+    puts "flow: [llength $copied] pins copied from $path"
+}
+
 proc ports_named {patterns} {
     lmap port [get_ports $patterns] { get_full_name $port }
 }
@@ -51,6 +81,12 @@ if {$sided != [llength [get_ports *]]} {
     error "$sided of [llength [get_ports *]] ports are given an edge"
 }
 
-place_pins -hor_layers $side_pin_layers -ver_layers $edge_pin_layers
+# A speed grade that takes another grade's place copies every signal pin from that grade's layout
+# instead, shape for shape, because the pin placer's answer follows the netlist.
+if {[info exists pins_from_def]} {
+    copy_pins $pins_from_def
+} else {
+    place_pins -hor_layers $side_pin_layers -ver_layers $edge_pin_layers
+}
 
 save_stage pins

@@ -95,6 +95,7 @@ def def_statements(text, section, required=True):
 
 class Layout:
     def __init__(self, path, sizes):
+        self.path = path
         text = Path(path).read_text()
         units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
         die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
@@ -199,7 +200,46 @@ def check_settings(settings):
         fault(f"row_min_width {settings['row_min_width']} um lets short rows without taps stand")
 
 
-def check_outline(layout, floorplan, sizes, settings):
+def check_same_place(layout, other):
+    step(f"outline, ports and pin shapes against {other.path}")
+    if layout.die != other.die:
+        fault(f"die {layout.die} differs from {other.die}")
+    if core_of(layout) != core_of(other):
+        fault(f"core {core_of(layout)} differs from {core_of(other)}")
+    print(f"  die {layout.die[2] - layout.die[0]:.2f} x {layout.die[3] - layout.die[1]:.2f} um, "
+          f"core {core_of(layout)}")
+    names, others = set(layout.pins), set(other.pins)
+    for name in sorted(names - others):
+        fault(f"port {name} is not in {other.path}")
+    for name in sorted(others - names):
+        fault(f"port {name} of {other.path} is missing")
+    moved = [name for name in sorted(names & others)
+             if {key: value for key, value in layout.pins[name].items()}
+             != {key: value for key, value in other.pins[name].items()}]
+    for name in moved[:10]:
+        fault(f"pin {name} is {layout.pins[name]}, in {other.path} {other.pins[name]}")
+    if len(moved) > 10:
+        fault(f"{len(moved) - 10} more pins differ")
+    print(f"  {len(names & others)} pins compared, {len(moved)} differ in layer, shape or place")
+    for side in ("west", "east", "north", "south"):
+        mine, theirs = pin_order(layout, side), pin_order(other, side)
+        if mine != theirs:
+            fault(f"the pin order on the {side} edge differs from {other.path}")
+        print(f"  {side} edge: {len(mine)} pins, order {'the same' if mine == theirs else 'different'}")
+
+
+def pin_order(layout, side):
+    """Pin names along one edge of the die, in order of place"""
+    left, bottom, right, top = layout.die
+    on_edge = {"west": lambda pin: pin["box"][0] <= left, "east": lambda pin: pin["box"][2] >= right,
+               "south": lambda pin: pin["box"][1] <= bottom, "north": lambda pin: pin["box"][3] >= top}[side]
+    along = 1 if side in ("west", "east") else 0
+    found = [(pin["box"][along], pin["layer"], name) for name, pin in layout.pins.items()
+             if pin.get("box") and on_edge(pin)]
+    return [name for _, _, name in sorted(found)]
+
+
+def check_outline(layout, floorplan, sizes, settings, judge_utilization=True):
     step("outline and utilization")
     core = core_of(floorplan)
     width, height = core[2] - core[0], core[3] - core[1]
@@ -219,7 +259,9 @@ def check_outline(layout, floorplan, sizes, settings):
     utilization = (cells + macros) / (width * height)
     target = float(settings["target_utilization"])
     print(f"  floorplan utilization {100 * utilization:.2f}% (cells {cells:.0f} um2, macros {macros:.0f} um2)")
-    if abs(utilization - target) > UTILIZATION_TOLERANCE:
+    if not judge_utilization:
+        print(f"  the core is held to another layout's, so this utilization is recorded, not judged")
+    elif abs(utilization - target) > UTILIZATION_TOLERANCE:
         fault(f"utilization at the floorplan is {100 * utilization:.2f}%, target {100 * target:.0f}% +- {100 * UTILIZATION_TOLERANCE:.0f}")
     unplaced = [name for name, cell in layout.cells.items() if cell["box"] is None]
     if unplaced:
@@ -418,17 +460,23 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="placed", required=True, help="the placed design")
     parser.add_argument("--floorplan-def", required=True, help="the floorplan, before cells were added")
-    parser.add_argument("--config", required=True, help="the layout settings")
+    parser.add_argument("--config", required=True, action="append",
+                        help="the layout settings, and a speed grade's settings that change them")
     parser.add_argument("--lef-dir", required=True, help="the kit's LEF folder")
+    parser.add_argument("--same-as", help="a layout whose die, ports, pin shapes and pin order must be kept")
     arguments = parser.parse_args()
     try:
-        settings = read_settings(arguments.config)
+        settings = {}
+        for path in arguments.config:
+            settings.update(read_settings(path))
         sizes = read_lef_sizes(arguments.lef_dir)
         print(f"check: reading {arguments.placed}")
         layout = Layout(arguments.placed, sizes)
         floorplan = Layout(arguments.floorplan_def, sizes)
         check_settings(settings)
-        check_outline(layout, floorplan, sizes, settings)
+        if arguments.same_as:
+            check_same_place(layout, Layout(arguments.same_as, sizes))
+        check_outline(layout, floorplan, sizes, settings, judge_utilization=not arguments.same_as)
         check_macros(layout, settings)
         check_rows_and_taps(layout, settings)
         check_pins(layout, settings)

@@ -3,6 +3,7 @@
 PORT_SPEF_DIR ?=
 PORT_NETLIST = $(FINAL_DIR)/kumasi_tsq.v
 PORT_THREADS := 4
+PORT_DOC_DIR ?= doc
 
 # Time each mode and corner in an OpenSTA session of its own, on the finished netlist and a sign-off
 # run's extraction of it (SS.spef and FF.spef in PORT_SPEF_DIR), then write the tables. Every
@@ -23,4 +24,4 @@ port-timing: scripts/port_timing.tcl scripts/port_timing.py $(CONSTRAINTS)
 		if [ $$result -ne 0 ]; then status=1; grep -q '^port timing: FAIL' $$session.log || tail -3 $$session.log; fi; \
 		done; done; \
 		if [ $$status -ne 0 ]; then echo "port timing: FAIL in a timing session, see port_timing_*.log"; exit 1; fi; \
-		python3 $(CURDIR)/scripts/port_timing.py --layout-dir $(abspath $(LAYOUT_DIR)) --run $(RUN) --doc-dir $(CURDIR)/doc
+		python3 $(CURDIR)/scripts/port_timing.py --layout-dir $(abspath $(LAYOUT_DIR)) --run $(RUN) --doc-dir $(CURDIR)/$(PORT_DOC_DIR)

@@ -423,3 +423,38 @@ def test_missing_input_fails(tmp_path, missing):
     assert "check: PASS" not in result.stdout
     assert str(tmp_path / "missing") in result.stdout
     assert fail_lines(result), "no FAIL line for a check that cannot run"
+
+
+# Another grade's place
+
+def check_same_as(tmp_path, layout, other):
+    placed = layout.write(tmp_path / "place.def")
+    floorplan = layout.write(tmp_path / "floorplan.def", placed=False)
+    kept = other.write(tmp_path / "other.def")
+    config = write_settings(tmp_path / "config.tcl")
+    lefs = write_lefs(tmp_path / "lef")
+    return run("--def", placed, "--floorplan-def", floorplan, "--config", config, "--lef-dir", lefs,
+               "--same-as", kept)
+
+
+def test_same_place_passes_and_records_utilization(tmp_path):
+    result = check_same_as(tmp_path, Layout(sites=1820, rows=546), Layout(sites=1820, rows=546))
+    assert result.returncode == 0
+    assert "pins compared, 0 differ in layer, shape or place" in result.stdout
+    assert "floorplan utilization 44.31%" in result.stdout
+    assert "recorded, not judged" in result.stdout
+
+
+def test_moved_pin_fails_same_place(tmp_path):
+    layout, other = Layout(), Layout()
+    layout.pin("pkt_desc_valid", "INPUT", "west", "M6", layout.height / 2000 + 1.0)
+    other.pin("pkt_desc_valid", "INPUT", "west", "M6", other.height / 2000)
+    result = check_same_as(tmp_path, layout, other)
+    failed(result, "1 same_place")
+    assert "FAIL pin pkt_desc_valid is" in result.stdout
+
+
+def test_other_die_fails_same_place(tmp_path):
+    result = check_same_as(tmp_path, Layout(), Layout(sites=1820, rows=546))
+    assert result.returncode == 1
+    assert "FAIL die" in result.stdout
