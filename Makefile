@@ -260,7 +260,7 @@ reset-x: $(RTL_LIST)
 
 idle-power: $(RTL_LIST)
 	python3 scripts/idle_power.py --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) --source-root $(SRC_ROOT) \
-		$(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --out-dir $(OWN_DIR)/power
+		$(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --period-ns $(BENCH_PERIOD_NS) --out-dir $(OWN_DIR)/power
 
 vt-share:
 	python3 scripts/vt_share.py $(CHECK_NETLIST)

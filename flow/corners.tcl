@@ -93,6 +93,8 @@ proc reread_constraints {} {
 }
 
 # Worst and total slack of each scene, setup and hold, into a table
+source [file join [file dirname [info script]] path_classes.tcl]
+
 proc report_scenes {file} {
     set channel [open $file w]
     puts $channel [format "%-10s %-5s %9s %10s %8s" scene check wns_ps tns_ps failing]
@@ -115,6 +117,12 @@ proc report_scenes {file} {
     close $channel
     set channel [open $file]
     puts [read $channel]
+    close $channel
+
+    # Write the setup paths of func_slow by class beside it
+    set channel [open [file rootname $file]_classes.rpt w]
+    path_class_table [find_timing_paths -path_delay max -scenes func_slow -group_path_count 1000000 \
+        -endpoint_path_count 1] $channel
     close $channel
 }
 

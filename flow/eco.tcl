@@ -112,6 +112,37 @@ if {$violations > 0} {
     error "the ECO left $violations routing violations, listed in eco_drc.rpt"
 }
 
+# Swap SLVT logic back to LVT wherever the slack through it allows, in a grade that lets the repair
+# use SLVT on data paths. Each swap is kept only if every path through the cell still has the
+# margin, so SLVT stays on the setup-critical paths alone. The cells keep their footprint and pins,
+# so no wire changes.
+if {[info exists slvt_recovery]} {
+    lassign $slvt_recovery from_slack keep_slack
+    set swapped 0
+    set kept 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[$inst isDoNotTouch] || ![regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_L} lvt_master]} continue
+        set lvt [get_lib_cells -quiet */$lvt_master]
+        set outputs [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+        if {$lvt eq "" || $outputs eq "" || [llength [lsearch -all [lmap pin $outputs { sta::is_clock $pin }] 1]]} continue
+        set slack [tcl::mathfunc::min {*}[lmap pin $outputs { get_property $pin slack_max }]]
+        if {$slack < $from_slack} continue
+        set cell [get_cells [$inst getName]]
+        set old [get_lib_cells */$master]
+        replace_cell $cell $lvt
+        set slack [tcl::mathfunc::min {*}[lmap pin $outputs { get_property $pin slack_max }]]
+        if {$slack < $keep_slack} {
+            replace_cell $cell $old
+            incr kept
+        } else {
+            incr swapped
+        }
+    }
+    puts "flow: $swapped SLVT cells swapped to LVT, $kept kept after a trial swap"
+    report_scenes $run_dir/eco_recovered_timing.rpt
+}
+
 # Save before extraction, which drops the router's patches from the database
 save_stage eco
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

@@ -8,6 +8,29 @@ set dbu [$block getDbUnitsPerMicron]
 
 global_placement -timing_driven -density $place_density
 
+# Move the cells that a setting ties to a pin into the row next to it, before the scan chains are
+# ordered by location. The placer pulls a reset synchronizer's first stage towards its fan-out,
+# but its input has only what one core period leaves after the input delay and the clock's mean
+# arrival. The detailed placement below makes the spot legal.
+if {[info exists cells_at_pins]} {
+    set core [$block getCoreArea]
+    foreach {pin pattern} $cells_at_pins {
+        set bterm [$block findBTerm $pin]
+        set insts [lmap cell [get_cells $pattern] { $block findInst [get_full_name $cell] }]
+        if {$bterm eq "NULL" || [llength $insts] != 1} {
+            error "cells_at_pins: $pin and $pattern name [llength $insts] cells"
+        }
+        set inst [lindex $insts 0]
+        lassign [$bterm getFirstPinLocation] found x y
+        set width [[$inst getMaster] getWidth]
+        set height [[$inst getMaster] getHeight]
+        set x [expr {max([$core xMin], min([$core xMax] - $width, $x - $width / 2))}]
+        set y [expr {max([$core yMin], min([$core yMax] - $height, $y - $height / 2))}]
+        $inst setLocation $x $y
+        puts "flow: [$inst getName] moved next to pin $pin"
+    }
+}
+
 # Find the flop inputs that a net reaches, through buffers and inverters
 proc flop_loads {net} {
     set loads {}

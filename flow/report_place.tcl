@@ -85,6 +85,12 @@ close $report
 puts [read [set channel [open $run_dir/place_timing.rpt]]]
 close $channel
 
+# Write the setup paths by class
+source [file join [file dirname [info script]] path_classes.tcl]
+set channel [open $run_dir/place_timing_classes.rpt w]
+path_class_table $ends $channel
+close $channel
+
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} \
     > $run_dir/place_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $run_dir/place_electrical.rpt

@@ -14,3 +14,16 @@ set dont_use_cells {
 # The 800 MHz grade's pins, copied shape for shape from release 1.1's layout, which the build makes
 # before this grade's pin stage
 set pins_from_def [file normalize [file join [file dirname [info script]] .. build release_1_1 final kumasi_tsq.def]]
+
+# Reset synchronizers' first stages, each in the row next to its pin. At 1 ns a reset input has
+# about 77 ps between the outside delay of 500 ps from the clock's mean arrival and the bound of one
+# core period, which a wire across the die uses up.
+set cells_at_pins {
+    rst_n {u_clocks/u_rst_sync/sync_meta*}
+    rst_link_n {u_clocks/u_link_sync/sync_meta*}
+    rst_ring_n {u_clocks/u_ring_sync/sync_meta*}
+}
+
+# Swap SLVT logic on paths with at least 150 ps of setup slack back to LVT after the ECO, keeping
+# 100 ps through every swapped cell
+set slvt_recovery {150 100}

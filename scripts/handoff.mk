@@ -66,6 +66,8 @@ handoff: handoff-views
 			echo "$$changes" | sed 's/^/    /'; fi; \
 		echo "note: the SDC files source /opt/signoff/sdc.tcl, the helper of the sign-off machine that"; \
 		echo "    sets port delays at the mean clock arrival. It is not part of this set."; \
+		echo "note: the SDC files take the core period in ps from the environment variable CORE_PERIOD_PS,"; \
+		echo "    $(CORE_PERIOD_PS) for this grade, and stop without it."; \
 		echo ""; \
 		printf '%-24s %11s  %-64s  %s\n' file bytes sha256 contents; \
 		$(foreach name,$(HANDOFF_FILES),printf '%-24s %11s  %-64s  %s\n' $(name) \

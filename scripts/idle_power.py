@@ -125,6 +125,7 @@ def main():
     parser.add_argument("--activity-options", default=os.environ.get("SIM_ACTIVITY"))
     parser.add_argument("--engine", default=os.environ.get("POWER_RUN"),
                         help="command that runs an OpenROAD Tcl script")
+    parser.add_argument("--period-ns", default="1.25", help="the bench's core period, the grade's clock")
     parser.add_argument("--max-ratio-pct", type=float, default=15.0)
     parser.add_argument("--min-annotated-pct", type=float, default=95.0)
     args = parser.parse_args()
@@ -159,7 +160,8 @@ def main():
         log_path = os.path.join(out_dir, "workload.log")
         print(f"idle_power: simulating the workload on {netlist}, log in {log_path}")
         print("idle_power: note: the bench sees scan_out held at 0, because the stitched chains drive it")
-        code, figures, verdict = simulate(args.simulator, sources, log_path, [])
+        print(f"idle_power: core period {args.period_ns} ns")
+        code, figures, verdict = simulate(args.simulator, sources, log_path, [f"+period_ns={args.period_ns}"])
         print(f"idle_power: workload: {verdict}")
         names = ("sustained_start_ns", "sustained_end_ns", "idle_start_ns", "idle_end_ns")
         if code != 0 or verdict != "BENCH PASS" or any(name not in figures for name in names):
@@ -175,7 +177,8 @@ def main():
             log_path = os.path.join(out_dir, f"{window}.log")
             print(f"idle_power: simulating the {window} window, {start} ns to {end} ns")
             code, _, verdict = simulate(args.simulator, sources, log_path,
-                                        [f"+power_stop_ns={end}", *shlex.split(options)])
+                                        [f"+period_ns={args.period_ns}", f"+power_stop_ns={end}",
+                                         *shlex.split(options)])
             if code != 0 or verdict is None or not verdict.startswith("power_window"):
                 print(f"idle_power: FAIL the {window} window run ended with {verdict} (exit {code})")
                 return 1

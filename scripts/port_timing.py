@@ -425,6 +425,7 @@ def main():
         return 1
 
     misses = []
+    os.makedirs(args.doc_dir, exist_ok=True)
     for name, (lines, document_misses, count, least) in documents.items():
         path = os.path.join(args.doc_dir, name)
         with open(path, "w") as handle:
