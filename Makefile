@@ -19,6 +19,7 @@ LAYOUT_DIR := $(RUN_DIR)/layout
 # grade. Release 2.0 (RELEASE=2.0, run release_2_0) is the 1 GHz grade: release 1.1's sources with
 # the grade's own changes in grade_1000/, laid out afresh by the whole flow (grade_1000/grade.mk).
 RELEASE ?= 1.1
+FLOW_GRADE_SETTINGS :=
 BASE_RUN := release
 ECO_RUN := release_1_1
 GRADE_RUN := release_2_0
@@ -37,11 +38,16 @@ else ifeq ($(RELEASE),2.0)
 SRC_ROOT := $(GRADE_SRC)
 RTL_LIST := $(GRADE_SRC)/files.f
 SYNTH_SETTINGS := tools/synth_1000.tcl
-export FLOW_GRADE_SETTINGS := $(CURDIR)/grade_1000/flow.tcl
+FLOW_GRADE_SETTINGS := $(CURDIR)/grade_1000/flow.tcl
 else
 $(error RELEASE is 1.0, 1.1 or 2.0, not $(RELEASE))
 endif
 SIGNOFF_CONFIG := $(SIGNOFF_CONFIG.$(RELEASE))
+
+# The layout reads a grade's settings from FLOW_GRADE_SETTINGS. It is exported empty for the 800 MHz
+# releases, so that a build of release 1.1 started from the 1 GHz grade's sign-off does not inherit
+# the grade's value.
+export FLOW_GRADE_SETTINGS
 
 # The core period of the release's grade, in ps, from the mode variables of its sign-off
 # configuration: the one place that sets it. Every tool that reads the constraints gets it.
