@@ -64,15 +64,18 @@ Each core stage is one core cycle at SS, 0.63 V, 100 C. The budget of a stage
 is what is left for logic and wires once the clock and the registers have had
 their share:
 
-- uncertainty 30 ps;
+- the capture clock's setup uncertainty: 30 ps into ``clk_core``, 60 ps into
+  ``clk_link`` and 120 ps into ``clk_pkt``;
 - the clock's own share: skew between the launching and capturing registers
   (the tree is built for 30 ps within a branch) and the 5% OCV on the part of
   the latency that the two do not share, after reconvergence pessimism is
   removed: 40 ps together. In the baseline's worst register path at global
   route the launch was 380.7 ps, the capture 323.9 ps and the credit back
-  46.1 ps, a net 10.7 ps;
-- a scan flop's clock to output, 70 to 120 ps at SS by its load (SDFHx1), and
-  its setup, 37 ps;
+  46.1 ps, a net 10.7 ps. A crossing between the core and a divided clock
+  gets less credit back (7.8 ps at global route);
+- a scan flop's clock to output, 120 ps at SS (SDFHx1 at about 5 fF), and
+  160 ps where a start point drives more (``u_issue/issue_word`` at 10.6 fF
+  took 157 ps), and its setup, 37 ps;
 - an SRAM's access, 218 ps in its typical-only view, 240 ps with its 10%
   derate, and its setup of 50 ps, 55 ps derated.
 
@@ -87,7 +90,7 @@ their share:
      - Baseline at global route
    * - register to register (builder, tag allocator, issue, ROB, config)
      - flop to flop, one core cycle
-     - 793 ps
+     - 773 ps
      - +11.3 ps (``u_config`` error counter increment)
      - +42.7 ps (``u_tag_alloc`` retry count)
    * - macro read
@@ -97,61 +100,70 @@ their share:
      - +266.1 ps
    * - macro write
      - flop to SRAM address, data or enable
-     - 775 ps
+     - 755 ps
      - +94.6 ps
      - +139.1 ps
    * - the counters' read-modify-write
      - ``u_counters`` read-data register, 64-bit add, counter SRAM write data
-     - 775 ps
+     - 755 ps
      - +10.0 ps
      - +106.7 ps
    * - CRC
-     - issue register through the CRC-32 tree to ``lnk_tx_word``; link word
-       to the receiver's check
-     - 793 ps
+     - issue register through the CRC-32 tree to ``lnk_tx_word`` (into
+       ``clk_link``); link word to the receiver's check
+     - 743 ps into ``clk_link``, 773 ps in the core
      - +53.9 ps
      - +44.9 ps
    * - matcher and chainer
      - response path registers, and state reads into the matcher
-     - 793 ps (653 ps from an SRAM)
+     - 773 ps (653 ps from an SRAM)
      - +116.4 ps
      - +106.9 ps
    * - divided-clock crossings
      - core to link and packet registers and back, edge-aligned, one core
        cycle
-     - 793 ps
+     - 743 ps into ``clk_link``, 683 ps into ``clk_pkt``, 773 ps back into
+       ``clk_core``
      - +171.2 ps
      - +193.0 ps
    * - port paths
      - packet input 1,750 ps and output 1,500 ps of internal share, link about
        1,000 ps, ``div_sync`` 500 ps, ring 5,000 ps
      - as listed
-     - +309.5 ps (worst of all ports, ``scan_in`` in shift)
-     - +187.1 ps
+     - +309.5 ps (worst of all ports, ``scan_in`` into a scan flop's scan
+       input in the functional mode)
+     - +187.1 ps (the same kind of path)
    * - bounds of one core period
      - reset inputs and ring handshake, ``set_max_delay`` 1,000 ps
      - about 77 ps for a reset input (below)
      - +204.2 ps
      - +16.0 ps
 
+The placement figures are the class table of ``place_timing.rpt``, and the
+global-route figures that of the detailed report, both kept with the run record
+(``runs/grade_baseline.rst``).
+
 The reset inputs are the narrowest budget of the grade. Each enters on the
 south or north edge with 500 ps of outside delay counted from the clock's mean
 arrival (about 386 ps at SS), so of the 1,000 ps bound about 77 ps is left for
 the input buffer, the wire to the synchronizer's first stage and its setup
-(327 ps at 800 MHz). The synchronizers must stay within a short wire of their
-pins; the flow's repair buffers the input and places the synchronizer, and
-the baseline met it by 11 to 16 ps.
+(327 ps at 800 MHz), and every picosecond that the tree's mean arrival grows
+comes out of it. The baseline's placer put the first stages up to 194 um from
+their pins, and the bound failed by 27.8 ps at CTS before the repair at global
+route met it. The grade therefore moves each first stage into the row next to
+its pin after global placement (``cells_at_pins`` in ``grade_1000/flow.tcl``).
 
 Vt policy
 ---------
 
 - Synthesis may use SLVT on data logic, and takes it only where a path needs
-  it (1.1% of cells in the baseline's synthesis). Flops stay RVT (the scan
-  flops have no SLVT twin in use), and clock gates, the clock structure and
-  the tree buffers stay as in release 1.1 (SLVT clock cells).
-- Placement, tree and route repair may use SLVT as well. The share of SLVT
-  cells is held within 28% of cells by ``make vt-share``; the baseline's
-  finished layout has 2.81%.
+  it (1.1% of cells in the baseline's synthesis). Clock gates, the clock
+  structure and the tree buffers stay as in release 1.1 (SLVT clock cells).
+- Placement, tree and route repair may use SLVT as well, flops included: the
+  repair swaps a scan flop to LVT or SLVT where its path needs it (30 in the
+  baseline, among them the counters' read-modify-write start points). The
+  share of SLVT cells is held within 28% of cells by ``make vt-share``; the
+  baseline's finished layout has 2.81%.
 - SLVT shortens the short paths too, and hold at FF is the cost. Hold at FF
   is reported before and after, by stage, and by ``make hold-report`` on the
   finished layout; the 800 MHz grade had +7.6 ps with 3,567 hold cells.
@@ -159,9 +171,12 @@ Vt policy
 Floorplan changes
 -----------------
 
-None. The grade keeps release 1.1's core of 3,440 sites by 1,032 rows
-(``fixed_core_sites_rows`` in ``grade_1000/flow.tcl``), and its macro columns,
-pin places and power grid follow from that core as in release 1.1. The
+The grade keeps release 1.1's core of 3,440 sites by 1,032 rows
+(``fixed_core_sites_rows`` in ``grade_1000/flow.tcl``), and its macro columns
+and power grid follow from that core as in release 1.1. The pin placer's
+answer follows the netlist, so the grade copies release 1.1's pins shape for
+shape from its DEF (``pins_from_def``) instead of placing them. The reset
+synchronizers' first stages are placed next to their pins (above). The
 baseline's synthesis gives 9,725.7 um2 of standard cells, a starting
 utilization of 52.0% in that core. The counters' read-modify-write, the 800
 MHz grade's worst path, had 106.7 ps at global route in the baseline, so the
@@ -173,10 +188,14 @@ Clock-tree changes
 None. The grade keeps release 1.1's own trunk, its quadrant split of the
 per-tag state gate and its balanced divided trees. Insertion delay is held to
 350 ps on the core tree and 420 ps on the divided trees, and skew to 80 ps, as
-in the 800 MHz grade, where the core tree's insertion was 330.7 ps. OCV on
-the latency costs 5% of the part of the launch and capture paths that they do
-not share: a shallower tree would only cut that net share, which was 10.7 ps
-on the baseline's worst register path.
+in the 800 MHz grade, where the core tree's insertion was 330.7 ps. The
+baseline's tree has 334.9 ps of core insertion at SS by ``make clock-report``
+(its latency report's 389.8 ps carries the 5% late derate). OCV on the latency
+costs 5% of the part of the launch and capture paths that they do not share,
+which was 10.7 ps on the baseline's worst register path, so a shallower tree
+would gain little there. It would give the reset inputs' budget back what it
+takes from the mean arrival, and the synchronizers next to their pins do that
+more cheaply.
 
 Round-trip bound
 ----------------

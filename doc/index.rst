@@ -15,4 +15,5 @@ channel of a packet processor, implemented in ASAP7.
    design_review
    floorplan
    integration
+   grade_1000
    release

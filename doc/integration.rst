@@ -81,6 +81,11 @@ registers (``at_mean_arrival``). It is not part of the set. On a machine
 without it, you must give a procedure of the same name and result before you
 read the SDC.
 
+Both mode files also take the core period in ps from the environment variable
+``CORE_PERIOD_PS`` and stop with an error when it is not set: set it to 1250
+for the 800 MHz grade and 1000 for the 1 GHz grade before you read them. The
+manifest of each set names the value of its grade.
+
 The DEF of the run (``final/kumasi_tsq.def``) is not part of the set and
 stays in the run folder. The manifest names the commit of the checkout that
 wrote the set, which may be later than the commit that built the layout.
@@ -294,3 +299,112 @@ roots, the ungated registers and the dividers switch there. The static IR drop
 of that layout is 0.80% on VDD and 0.76% on VSS (sign-off ir). The static IR-drop
 limit of 3% per rail is the block's whole share; a chip grid above it must
 leave its own drop out of that figure.
+
+1 GHz grade
+-----------
+
+The 1 GHz grade (release 2.0) drops into the same place on the chip as the 800
+MHz grade. It has the same die (190.08 x 282.96 um), the same ports and the
+same 14 macros, and its pins are copied shape for shape and in the same order
+from release 1.1's layout. Release 2.0 is laid out afresh from its own
+synthesis, so you must take its views as a whole and not mix them with release
+1.1's. Hand over the set of run ``release_2_0`` (``make handoff
+RUN=release_2_0 RELEASE=2.0``), which ``make signoff RELEASE=2.0`` also
+writes. The clock, skew and power figures earlier on this page are those of
+the 800 MHz grade's layout and do not apply to release 2.0.
+
+What differs from the 800 MHz grade:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 800 MHz grade
+     - 1 GHz grade
+   * - ``clk_core``
+     - 1,250 ps
+     - 1,000 ps
+   * - ``clk_link`` and ``clk_link_fwd`` (``clk_link_out``)
+     - 2,500 ps
+     - 2,000 ps
+   * - Packet clock, the neighbour's divide-by-4
+     - 5,000 ps
+     - 4,000 ps
+   * - ``clk_ring`` and scan shift
+     - 10 ns
+     - 10 ns
+   * - Tick of 16 core cycles
+     - 20 ns
+     - 16 ns
+   * - ``TIMEOUT`` and ``DRAIN_LIMIT`` defaults (52 and 128 ticks)
+     - 1,040 ns and 2,560 ns
+     - 832 ns and 2,048 ns
+   * - Longest answer time of the PHY (``DRAIN_LIMIT`` of 255 ticks)
+     - 5,100 ns
+     - 4,080 ns
+   * - Drain after ``rst_n`` (256 ticks)
+     - 5,120 ns
+     - 4,096 ns
+   * - Full rate with every profile dependent
+     - 200 Mpps, constant round trip up to 620 ns, R + 2S up to 610 ns
+     - 250 Mpps, up to 480 ns with no spread, R + 2S up to 488 ns
+   * - Rate at a constant round trip of 600 ns
+     - full rate
+     - 832 per 1,000 packet cycles, about 208 Mpps
+   * - ``set_max_delay`` of reset inputs and ring crossings
+     - 1,250 ps
+     - 1,000 ps
+   * - SLVT cells
+     - clock structure only
+     - clock structure and data logic, within 28% of all cells
+   * - Hand-off set
+     - run ``release_1_1``
+     - run ``release_2_0``
+   * - Port timing tables
+     - "Link edge timing" and "Packet, ring and south edge timing" on this
+       page
+     - the same tables of run ``release_2_0``, written into
+       ``doc/grade_1000/`` by ``make signoff RELEASE=2.0``
+
+The port budgets are the same in ps in both grades, and so are the port
+drivers, loads and the list of timing exceptions. Both mode files read the
+core period from the environment variable ``CORE_PERIOD_PS`` and stop with an
+error when it is not set, so you must set it to 1000 for this grade, or 1250
+for the 800 MHz grade, before you read the SDC of either set.
+
+Round-trip bound
+~~~~~~~~~~~~~~~~
+
+The round trip of the TCAM is the neighbour's delay and does not shrink with
+this block's clock. With every profile dependent, the grade holds full rate
+(250 Mpps) up to a round trip of 480 ns with no spread, and for R + 2S up to
+488 ns where round trips vary from R - S to R. A constant round trip of
+496 ns was measured at full rate (run ``tag_limit``). At 600 ns the block
+accepts 832 descriptors per 1,000 packet cycles, about 208 Mpps, and every
+result is delivered and correct (run ``spread_limit +rtt_short=600
++rtt_long=600``). Full rate at 600 ns would need about 310 tags and a ninth
+tag bit, for which the response word has no spare bit, so it is not possible
+within this link interface. If your TCAM's round trip is 600 ns, plan for
+about 208 Mpps on each channel. With default ``TIMEOUT`` a resend at the head
+of the reorder buffer can lower the rate further for a while at 600 ns, and a
+``TIMEOUT`` of 49 ticks (784 ns) or less avoids that. The interface document
+gives the bound (section "Full-rate bound of the 1 GHz grade"), and the
+specification its derivation (section "Speed grade 1000").
+
+Link edge at 500 MHz
+~~~~~~~~~~~~~~~~~~~~
+
+``clk_link_out`` runs at 500 MHz, and the link ports are timed against it at
+its pin with 1,000 ps each way, as in the 800 MHz grade. The PHY sees each
+request word settled at least 1,000 ps before the next rising edge. It must
+present each response word at most 1,000 ps after a rising edge, which is now
+2,000 - 1,000 = 1,000 ps before the edge at which the block samples it
+(1,500 ps in the 800 MHz grade). The PHY's own share therefore stays the same
+in ps while the cycle shrinks from 2,500 ps to 2,000 ps, and the 500 ps that
+the cycle loses come out of the block's share. The pins, layers and bit order
+of the link edge are unchanged.
+
+The PHY must answer every request within ``DRAIN_LIMIT`` ticks, at most
+4,080 ns in this grade. A PHY that takes up to 4,500 ns is allowed at 800 MHz
+but not here, because after ``rst_n`` its late answer could arrive after the
+drain of 4,096 ns and be taken for a new packet's result.

@@ -188,7 +188,9 @@ Ports
 
 All ports are sampled and driven on rising edges. In functional mode
 ``test_mode`` and ``scan_en`` must be 0. The scan outputs are 0 in functional
-mode.
+mode. The clock rates in the table are those of the 800 MHz grade. The 1 GHz
+grade runs ``clk_core`` at 1 GHz and ``clk_link_out`` at 500 MHz (see
+`Full-rate bound of the 1 GHz grade`_).
 
 Clocks and phase
 ----------------
@@ -239,7 +241,8 @@ full. A descriptor waits in that buffer until a tag and a reorder-buffer entry
 are free, so the buffer fills and ready falls when either runs out. With the
 source always valid and the sink always ready, the block accepts one
 descriptor in every packet cycle, and ``pkt_desc_ready`` stays high, within the
-round-trip bound given under `Full-rate bound`_.
+round-trip bound given under `Full-rate bound`_ (or `Full-rate bound of the 1
+GHz grade`_).
 
 Each accepted descriptor produces exactly one result. Results leave in the order
 in which their descriptors were accepted.
@@ -444,7 +447,10 @@ then first requests in order of acceptance.
 Timeout and resend
 ~~~~~~~~~~~~~~~~~~
 
-Time is counted in ticks of 16 core cycles (20 ns). A send times out when its
+Time is counted in ticks of 16 core cycles (20 ns). The times in ns in this
+section and under `Registers`_ and `Resets`_ are those of the 800 MHz grade,
+and the 1 GHz grade's are given under `Full-rate bound of the 1 GHz grade`_
+(a tick is 16 ns there). A send times out when its
 answer has not been accepted within ``TIMEOUT`` ticks of being sent; the
 timeout is noticed within one tick after that. A timed-out send is resent, with
 a new generation, unless it was the fourth send of that search, in which case
@@ -484,13 +490,87 @@ one miss in eight. Full rate holds for any mix when round trips lie within
 bounds, and for each resend while every profile is dependent, the block stays
 correct and lowers ``pkt_desc_ready``. The derivation and the runs that
 measured it are in the specification (sections Tag pool and Round-trip
-spread).
+spread). These bounds are those of the 800 MHz grade, and the 1 GHz grade's
+are given below.
 
 Dependent turnaround is counted from the ``clk_link_out`` edge at which the
 block samples an accepted first response of a dependent profile to the edge
 after which its second request stands on ``lnk_tx_word`` (the edge that
 launches it). It is at most 14 core cycles (7 link cycles) when no other send
 is queued.
+
+Full-rate bound of the 1 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1 GHz grade (release 2.0) has the same ports and does the same in core
+cycles. ``clk_core`` runs at 1 GHz, ``clk_link_out`` at 500 MHz and the
+packet clock at 250 MHz, so full rate is one packet every 4 ns (250 Mpps).
+``clk_ring`` stays at 100 MHz. Every rule on this page that counts core
+cycles, link cycles, packet cycles or ticks holds in the grade, and the times
+that follow from them are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Count
+     - 800 MHz grade
+     - 1 GHz grade
+   * - Tick
+     - 16 core cycles
+     - 20 ns
+     - 16 ns
+   * - ``TIMEOUT`` default
+     - 52 ticks
+     - 1,040 ns
+     - 832 ns
+   * - ``DRAIN_LIMIT`` default
+     - 128 ticks
+     - 2,560 ns
+     - 2,048 ns
+   * - Largest ``DRAIN_LIMIT``, the longest time the PHY may take to answer
+     - 255 ticks
+     - 5,100 ns
+     - 4,080 ns
+   * - Drain after ``rst_n``
+     - 256 ticks
+     - 5,120 ns
+     - 4,096 ns
+   * - Dependent turnaround, at most
+     - 14 core cycles
+     - 17.5 ns
+     - 14 ns
+
+The PHY must still deliver every answer within ``DRAIN_LIMIT`` ticks of its
+request leaving the port, so it may take at most 4,080 ns in this grade. A PHY
+that takes up to 4,500 ns is allowed at 800 MHz but not here, because after
+``rst_n`` its late answer could arrive after the drain and be taken for a new
+packet's result.
+
+The round trip is counted as in the 800 MHz grade, but it is the TCAM's delay
+and does not shrink with this block's clock, so the full-rate bound is a
+changed requirement of the grade and not a figure carried over. With every
+profile dependent, each packet holds its tag for 2R + 32 ns. Full rate held
+for a constant round trip of 496 ns (run ``tag_limit``), and the grade
+promises it up to 480 ns with no spread. Where round trips vary from R - S to
+R, full rate held for R + 2S up to 488 ns in the worst order found (476 to
+480 ns, run ``spread_short``), and with 448 to 480 ns in that order the block
+accepted 939 descriptors per 1,000 packet cycles (run ``spread_limit``). Full
+rate holds for any mix when round trips lie within 80 to 480 ns and at most
+half the profiles are dependent (run ``mixed``).
+
+At a constant round trip of 600 ns the 256 tags limit the block to 832
+descriptors per 1,000 packet cycles, about 208 Mpps, which is still above the
+800 MHz grade's 200 Mpps. ``pkt_desc_ready`` is then low in 672 of 4,000
+packet cycles, and every result is delivered and correct (run
+``spread_limit +rtt_short=600 +rtt_long=600``). Full rate at 600 ns
+would need about 310 tags, and so a ninth tag bit, for which the response
+word has no spare bit. It is not possible within this link interface. At
+600 ns a resend of the packet at the head of the reorder buffer can also lower
+``pkt_desc_ready`` for a while with the default ``TIMEOUT``, and a ``TIMEOUT``
+of 49 ticks (784 ns) or less avoids it. Outside these bounds the block stays
+correct and lowers ``pkt_desc_ready``. The derivation and the runs that
+measured each figure are in the specification (section Speed grade 1000).
 
 Register ring (north)
 ---------------------
@@ -554,7 +634,9 @@ Registers
 ---------
 
 Registers are 64 bits. Unused bits read as zero and ignore writes. Tick
-values are in units of 20 ns.
+values are in units of 20 ns. In the 1 GHz grade a tick is 16 ns, and the
+defaults below are 832 ns and 2,048 ns (see `Full-rate bound of the 1 GHz
+grade`_).
 
 .. list-table::
    :header-rows: 1
@@ -661,11 +743,11 @@ Resets
      - Core, packet and link logic restart. Tags, reorder buffer, queues and the
        error counters are cleared, and the registers return to their defaults.
        The profile tables keep their contents. After the release the block
-       drains for 256 ticks (5,120 ns): ``pkt_desc_ready`` stays low, every
-       response is dropped without being counted, and the per-profile counters
-       are cleared. The drain is longer than any ``DRAIN_LIMIT``, so no answer
-       to a request sent before the reset can reach a new packet. The ring node
-       is not reset.
+       drains for 256 ticks (5,120 ns, and 4,096 ns in the 1 GHz grade):
+       ``pkt_desc_ready`` stays low, every response is dropped without being
+       counted, and the per-profile counters are cleared. The drain is longer
+       than any ``DRAIN_LIMIT``, so no answer to a request sent before the
+       reset can reach a new packet. The ring node is not reset.
    * - ``rst_link_n``
      - Link ports send idle words and ignore responses. The core holds its
        sends, ages and attempt counts (see `Timeout and resend`_). Packets in

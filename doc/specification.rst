@@ -795,6 +795,327 @@ typical-only, so the IR-drop result is an estimate. The 3% is this block's own
 drop from its supply pins. The drop in the processor's grid above the pins adds
 to it and is shared out at integration.
 
+Speed grade 1000
+----------------
+
+The 1 GHz grade is release 2.0 of the block, with ``clk_core`` at 1,000 ps. It
+has the function of release 1.1 in core cycles, and the same ports, 14
+macros, die (190.08 x 282.96 um), pin shapes and pin order as the 800 MHz
+grade, so both grades drop into the same place on the chip. The pins are
+copied from release 1.1's layout. Release 2.0 is laid out afresh from its own
+synthesis, where release 1.1 is an ECO on the layout of release 1.0. It is
+signed off with ``make signoff RELEASE=2.0`` into run ``release_2_0``, against
+the configuration ``signoff/kumasi_tsq_1000.toml``.
+
+Every figure that this specification gives in core cycles, link cycles,
+packet cycles or ticks holds in the grade unchanged. A time that follows the
+core clock is 1,000 / 1,250 = 0.8 of its value at 800 MHz. A time that
+belongs to a neighbour does not follow the clock. The port budgets therefore
+stay the same in ps and leave the block a smaller share of each cycle, and
+the TCAM's round trip gives the grade a lower full-rate bound.
+
+Clocks and rates of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - SDC name
+     - 800 MHz grade
+     - 1 GHz grade
+     - Setup uncertainty at 1 GHz
+   * - ``clk_core``
+     - 1.250 ns
+     - 1.000 ns
+     - 30 ps
+   * - ``clk_link``, ``clk_link_fwd``
+     - 2.500 ns
+     - 2.000 ns
+     - 60 ps
+   * - ``clk_pkt``
+     - 5.000 ns
+     - 4.000 ns
+     - 120 ps
+   * - ``clk_ring`` (asynchronous)
+     - 10.000 ns
+     - 10.000 ns
+     - 300 ps
+   * - ``clk_core`` in ``scan``
+     - 10.000 ns
+     - 10.000 ns
+     - 300 ps
+
+Setup uncertainty is 3% of each period and hold uncertainty 10 ps, as in the
+800 MHz grade. The core period is set in one place, the mode variable
+``CORE_PERIOD_PS`` of each grade's sign-off configuration (1250 or 1000). The
+build reads it from there and passes it to every tool, and the constraints
+derive the divided periods, the uncertainties and the bounds of one core
+period from it. The ring crossings and the reset inputs are therefore bounded
+by ``set_max_delay`` of 1,000 ps (see `Crossings`_), and a transfer between
+the core and a divided clock has one core period of 1 ns.
+
+The packet clock runs at 250 MHz and the link at 500 MHz, so full rate is one
+packet every 4 ns, 250 Mpps against 200 Mpps at 800 MHz. The figures of the
+testbench keep their limits in cycles. ``packets_per_kcycle`` must be 1,000
+and ``turnaround_cycles`` at most 14 (14 ns). The dependent turnaround is 8
+core cycles to the launching edge and 10 to the PHY's sample (8 ns and 10 ns),
+and a first request reaches the PHY 12 core cycles (12 ns) after acceptance.
+These hold because the function is release 1.1's and the grade's testbench
+runs at a core period of 1 ns (``+period_ns=1``). The testbench counts round
+trips in core cycles, so the ``workload`` run's 464 to 480 core cycles are
+464 ns to 480 ns here (580 ns to 600 ns at 800 MHz), and the ``mixed`` run's
+80 to 480 core cycles are 80 ns to 480 ns.
+
+The clock latency budget (insertion delay and skew limits) is that of the 800
+MHz grade. SLVT cells, which the 800 MHz grade uses only in the clock
+structure, may also be used on data logic in the grade, both by synthesis and
+by the repair steps of the layout. They must stay within 28% of all cells
+(``make vt-share``). The budget of each pipeline stage at 1 ns is derived in
+"Kumasi-TSQ 1 GHz speed grade: plan and budgets", section "Timing budget of
+each pipeline stage".
+
+Port timing of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets are absolute and the same in both grades, because they are
+the neighbours' share of each transfer. What the block keeps for itself is the
+cycle less the outside budget, so every internal share but the ring's
+shrinks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Reference clock
+     - Input delay
+     - Output delay
+     - Internal share at 1 GHz
+     - At 800 MHz
+   * - West
+     - ``clk_pkt`` at its mean arrival
+     - 2,250 ps
+     - 2,500 ps
+     - inputs 4,000 - 2,250 = 1,750 ps, outputs 4,000 - 2,500 = 1,500 ps
+     - 2,750 ps, 2,500 ps
+   * - East
+     - ``clk_link_fwd`` at the ``clk_link_out`` pin
+     - 1,000 ps
+     - 1,000 ps
+     - 2,000 - 1,000 = about 1,000 ps
+     - about 1,500 ps
+   * - North
+     - ``clk_ring``
+     - 5,000 ps
+     - 5,000 ps
+     - 10,000 - 5,000 = 5,000 ps
+     - 5,000 ps
+   * - South (``div_sync``)
+     - ``clk_core``
+     - 500 ps
+     - 500 ps
+     - 1,000 - 500 = 500 ps
+     - 750 ps
+
+The link share is given as about 1,000 ps because the budget counts from the
+``clk_link_out`` pin and not from the link registers. Drivers, loads and the
+``scan`` mode's 500 ps each way are as in section `Port timing`_. The reset
+inputs and the ring handshake are bounded by one core period (1,000 ps)
+instead.
+
+Tag pool of the grade
+~~~~~~~~~~~~~~~~~~~~~
+
+The tag life of section `Tag pool`_ is counted in core cycles, so at 1 GHz it
+becomes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Part of the tag life
+     - Core cycles
+     - Time at 1 GHz
+   * - Acceptance to the first request at the PHY
+     - 12
+     - 12 ns
+   * - First round trip
+     -
+     - R
+   * - Response to the second request at the PHY (turnaround)
+     - 10
+     - 10 ns
+   * - Second round trip
+     -
+     - R
+   * - Second response to the ROB write
+     - 5
+     - 5 ns
+   * - ROB write until the free picker offers the tag
+     - 2
+     - 2 ns
+   * - Wait for the next phase 0
+     - 3
+     - 3 ns
+   * - Tag life
+     - 32
+     - 2R + 32 ns
+
+At one packet per 4 ns the 256 tags cover 256 x 4 = 1,024 ns of tag life.
+With every profile dependent, every first search hitting and one constant
+round trip, full rate needs 2R + 32 ns <= 1,024 ns, so R can be up to 496 ns.
+The extra run ``tag_limit`` at a round trip of 496 core cycles and 1 ns gave
+1,000 packets per 1,000 packet cycles.
+
+The TCAM's round trip is a neighbour's delay and does not shrink with this
+block's clock. The 600 ns for which the 800 MHz grade holds full rate is
+therefore not carried over, and the grade's bound is a changed requirement.
+Full rate is promised up to 480 ns of round trip with no spread, which is the
+800 MHz grade's 600 ns in core cycles (600 / 1.25 = 480).
+
+At a constant 600 ns the tags limit the rate. Full rate would need
+(2 x 600 + 32) / 4 = 1,232 / 4 = 308 tags, about 310, and so a ninth tag bit.
+The 128-bit response word has no spare bit for it (interface document,
+section "Response word"), so full rate at 600 ns is not possible within this
+link interface. The extra run ``spread_limit +rtt_short=600 +rtt_long=600``
+at 1 ns measured what remains:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at a constant 600 ns
+     - Value
+   * - Packets per 1,000 packet cycles
+     - 832, about 208 Mpps (832 / 1,000 x 250 Mpps), still above the 800 MHz
+       grade's 200 Mpps
+   * - Packet cycles with ``pkt_desc_ready`` low in the window
+     - 672 of 4,000
+   * - Descriptors accepted and results delivered in the run
+     - 9,987 and 9,987, every result correct
+
+Round-trip spread of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The queue of first requests described in section `Round-trip spread`_ forms
+in core cycles as well, so the grade's spread bound is the 800 MHz bound in
+core cycles. With round trips from R - S to R in the worst arrangement found,
+full rate holds for R + 2S up to 488 ns (610 / 1.25 = 488). The extra runs at
+1 ns, all with every profile dependent and every first search hitting:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round trips
+     - S
+     - R + 2S
+     - Packets per 1,000 packet cycles
+     - Packet cycles with ``pkt_desc_ready`` low
+     - Run
+   * - 496 ns, constant
+     - 0
+     - 496 ns
+     - 1,000
+     - 0 of 4,000
+     - ``tag_limit``
+   * - 476 to 480 ns
+     - 4 ns
+     - 488 ns
+     - 1,000
+     - 0 of 4,000
+     - ``spread_short``
+   * - 448 to 480 ns
+     - 32 ns
+     - 544 ns
+     - 939
+     - 245 of 4,000
+     - ``spread_limit``
+   * - 600 ns, constant
+     - 0
+     - 600 ns
+     - 832
+     - 672 of 4,000
+     - ``spread_limit +rtt_short=600 +rtt_long=600``
+
+Every run delivered every result, and each was correct. The runs are made by
+``make extra-runs RELEASE=2.0``, which is part of ``make signoff
+RELEASE=2.0``, and their logs are ``build/own/bench/extra_*.log``. With half
+of the profiles dependent and round trips from 80 ns to 480 ns the ``mixed``
+run must keep full rate, as at 800 MHz. The full-rate figures assume no
+resend, for the reasons given in section `Round-trip spread`_.
+
+Reorder buffer cover of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The steps of section `Reorder buffer size`_ are counted in core cycles. One
+resend of a dependent head packet at the default ``TIMEOUT`` of 52 ticks
+takes 12 + 850 + 10 + 10 + 9 = 891 core cycles, where 850 = 16 x 52 + 18, and
+two round trips. At 1 GHz that is 891 ns + 2R, against 512 x 4 = 2,048 ns of
+arrivals that the 512 entries cover.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round trip R
+     - Head packet, 891 ns + 2R
+     - Against 2,048 ns
+     - Largest ``TIMEOUT`` for one resend at full rate
+   * - 480 ns
+     - 1,851 ns
+     - 197 ns (49 packets) spare
+     - 64 ticks (1,024 ns)
+   * - 600 ns
+     - 2,091 ns
+     - 43 ns short
+     - 49 ticks (784 ns)
+
+The largest ``TIMEOUT`` solves 16 x ``TIMEOUT`` + 18 + 12 + 10 + 10 + 9 + 2R
+<= 2,048 for whole ticks: 16 x ``TIMEOUT`` <= 1,029 at 480 ns, and <= 789 at
+600 ns. At 600 ns with the default ``TIMEOUT`` a resend at the head therefore
+lowers ``pkt_desc_ready`` for a while, and the block stays correct. A
+``TIMEOUT`` of 49 ticks or less restores the cover, although at 600 ns the
+rate is already limited by the tags.
+
+Times in ticks
+~~~~~~~~~~~~~~
+
+A tick is 16 core cycles, 16 ns at 1 GHz, so every time set in ticks shrinks
+with the clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Ticks
+     - 800 MHz grade
+     - 1 GHz grade
+   * - Tick
+     - 1 (16 core cycles)
+     - 20 ns
+     - 16 ns
+   * - ``TIMEOUT`` default
+     - 52
+     - 1,040 ns
+     - 832 ns
+   * - ``DRAIN_LIMIT`` default
+     - 128
+     - 2,560 ns
+     - 2,048 ns
+   * - Largest ``DRAIN_LIMIT``
+     - 255
+     - 5,100 ns
+     - 4,080 ns
+   * - Drain after ``rst_n``
+     - 256
+     - 5,120 ns
+     - 4,096 ns
+
+The counter clear sweep in the drain takes 128 packet cycles, 128 x 4 =
+512 ns. The PHY must deliver every answer within ``DRAIN_LIMIT`` ticks of its
+request leaving the block, so at 1 GHz a PHY may take at most 4,080 ns, and
+the last possible answer still arrives one tick (16 ns) before the drain ends.
+A PHY that takes up to 4,500 ns is allowed at 800 MHz but not in this grade.
+After ``rst_n`` its late answer could arrive after the drain and be taken for
+a new packet's result.
+
 Known risks
 -----------
 
