@@ -8,7 +8,10 @@ document, and no target was relaxed. Rows S1 to S5 are five further cases
 raised in the same way against the revised documents. Rows C1 to C5 come from
 the review of the two changes of release 1.1 (an earlier first request after
 reset or a full ROB, and the full-rate bound with every profile dependent),
-which took place before the RTL was changed.
+which took place before the RTL was changed. Rows G1 to G4 are the findings on
+the plan of the 1 GHz grade (release 2.0), and rows G5 to G13 come from a
+review of that grade's plan and budgets (``doc/grade_1000.rst``) against the
+baseline run ``g_base``, before the first change for the grade.
 
 A serious finding loses or corrupts data, stops the block or misses a target,
 and each names a testbench run (``+test=NAME``), a model or a layout report
@@ -316,3 +319,132 @@ that fails without its fix. The status column gives the latest run of each check
      - sign-off ``equiv`` and ``frozen`` (one clock sink changed), patch
        record
      - passes (run ``release_1_1``)
+
+   * - G1
+     - Every profile is dependent and the TCAM's round trip is 600 ns. The
+       bench counts round trips in core cycles, so at 1 ns its workload runs
+       at 480 ns and passes. At 600 ns, 256 tags over 2R plus about 32 core
+       cycles allow about 830 packets per 1,000 packet cycles, and the ROB no
+       longer covers one resend of the head packet.
+     - serious
+     - The round trip is a neighbour's delay that does not shrink with the
+       clock. The grade states full rate up to 480 ns and about 208 Mpps at
+       600 ns as a changed requirement, with measured figures.
+     - extra run ``spread_limit +rtt_short=600 +rtt_long=600`` at 1 ns, with
+       its rate recorded; the specification, interface and README
+     - passes: 832 per 1,000 packet cycles at 600 ns with every result correct (``make extra-runs RELEASE=2.0``)
+   * - G2
+     - Full rate at 600 ns was called a memory derivative. It needs about 310
+       tags, and the 128-bit response word has no spare bit for a ninth tag
+       bit.
+     - moderate
+     - The plan and the interface say that it is not possible within this
+       link interface.
+     - the grade's sections of the specification and interface
+     - stated
+   * - G3
+     - A 232 by 232 um die meets an area-only goal but not the 800 MHz
+       grade's place on the chip.
+     - moderate
+     - The limits hold the die's width and height. The grade copies release
+       1.1's pins shape for shape, and its configuration freezes ports, pins,
+       pin order and outline against release 1.1's DEF.
+     - sign-off goals ``die_width_um`` and ``die_height_um``, sign-off
+       ``frozen``, ``make check-floorplan RELEASE=2.0`` (``--same-as``)
+     - passes: all 1,345 pins in the same layer, shape, place and order (floorplan check, run ``release_2_0``)
+   * - G4
+     - The limit file called ``cells`` a ceiling on placed instances, but the
+       size check reads it as the planned size.
+     - minor
+     - The comment says what the figure is.
+     - sign-off ``size``
+     - stated in the limits file
+   * - G5
+     - The plan keeps release 1.1's tree, whose core insertion was 330.7 ps.
+       The baseline's latency report gives 389.8 ps late at one register,
+       and the mean arrival that the reset budget uses is about 386 ps.
+     - serious as raised
+     - The late figures carry the 5% OCV derate, which is not insertion
+       delay. ``make clock-report`` on the baseline gives 334.9 ps at SS
+       (15.1 ps under 350 ps), so no tree change was made for it. The tree
+       stays a watch item, with the report run on every layout of the grade.
+     - ``make clock-report`` at CTS and on the finished layout of each grade
+       run
+     - passes: 334.9 ps in run ``g_base``, 337.8 ps (12.2 ps under) in run ``release_2_0``
+   * - G6
+     - The reset inputs meet their bound of one core period only after the
+       repair at global route. At CTS ``rst_ring_n`` failed by 27.8 ps,
+       because the placer put its synchronizer's first stage 194 um from its
+       pin.
+     - moderate
+     - Each reset synchronizer's first stage is moved into the row next to
+       its pin after global placement (``cells_at_pins``).
+     - ``cts_timing.rpt`` and ``route_global_timing.rpt`` of the grade's runs,
+       sign-off timing in both modes
+     - passes: +64.6 ps at global route and +87.4 ps after the ECO in run ``g2``, was +16.0 ps
+   * - G7
+     - The plan's crossing and CRC budgets used the core clock's 30 ps
+       uncertainty. A crossing takes the capture clock's, 60 ps into
+       ``clk_link`` and 120 ps into ``clk_pkt``.
+     - moderate
+     - The plan gives 763 ps into ``clk_link`` (the CRC transmit path too) and
+       703 ps into ``clk_pkt``.
+     - path classes at global route and sign-off timing
+     - corrected in the plan
+   * - G8
+     - The budgets assumed 100 ps of clock to output. The baseline's worst
+       paths start at 121 ps (4.6 fF) and 157 ps (``u_issue/issue_word``, 10.6
+       fF).
+     - moderate
+     - The plan budgets 120 ps, and 160 ps for start points with more than
+       about 5 fF of load.
+     - detailed paths at global route
+     - corrected in the plan
+   * - G9
+     - The plan said flops stay RVT, but the repair swaps scan flops to LVT
+       and SLVT (30 in the baseline), among them the start points of the
+       counters' read-modify-write.
+     - minor
+     - The Vt policy allows the swap on setup-critical flops and counts it.
+     - ``make vt-share`` and ``make hold-report`` on the grade's layout
+     - corrected in the plan
+   * - G10
+     - Full rate at 480 ns holds only for a small spread of round trips. The
+       800 MHz spread runs carry over in cycles: 448 to 480 ns loses it,
+       476 to 480 ns holds it.
+     - moderate
+     - The grade states R + 2S up to 488 ns in the worst arrangement found
+       and 496 ns for a constant round trip, with 480 ns for no spread.
+     - extra runs ``spread_short``, ``spread_limit`` and ``tag_limit`` at 1 ns
+     - stated: ``spread_short`` 1,000 and ``spread_limit`` 939 per 1,000 at 1 ns
+   * - G11
+     - Every limit counted in ticks shrinks in ns, because a tick is 16 core
+       cycles (16 ns, not 20). The largest ``DRAIN_LIMIT`` is 4,080 ns and the
+       drain after ``rst_n`` 4,096 ns, so a PHY that answers within 4,500 ns
+       is allowed at 800 MHz but not here. The ROB's cover for one resend of
+       the head is 197 ns spare at 480 ns and 43 ns short at 600 ns with the
+       default ``TIMEOUT``.
+     - serious
+     - The grade's specification and interface give the tick, the longest
+       answer time, the defaults and the ROB cover in ns, and that a
+       ``TIMEOUT`` of 49 ticks or less restores one-resend cover at 600 ns.
+     - the grade's sections of the specification and interface; ``resets``
+       and ``replay`` at 1 ns in the sign-off bench
+     - stated in the specification (Speed grade 1000) and the interface (Full-rate bound of the 1 GHz grade)
+   * - G12
+     - The plan named ``make signoff RELEASE=2.0``, which had no rule, so
+       nothing would run the clock report, the SLVT share or idle power for
+       the grade.
+     - serious
+     - ``grade_1000/grade.mk`` has ``signoff-2.0``, which runs every own check
+       on the grade's run.
+     - ``make signoff RELEASE=2.0``
+     - passes: every own check ran in run ``release_2_0``
+   * - G13
+     - The plan's port row named a ``scan_in`` path "in shift", which is a
+       functional path at 1 ns, and cited a run record that did not exist.
+     - minor
+     - The label is corrected, and the baseline's record is
+       ``runs/grade_baseline.rst``.
+     - the run record
+     - corrected

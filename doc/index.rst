@@ -16,4 +16,6 @@ channel of a packet processor, implemented in ASAP7.
    floorplan
    integration
    grade_1000
+   grade_1000/link_timing
+   grade_1000/edge_timing
    release

@@ -1,8 +1,112 @@
 Kumasi-TSQ releases
 ===================
 
-Each release is named by the commit that builds it. Release 1.1 is the
-current one, and release 1.0 can still be built from the same checkout.
+Each release is named by the commit that builds it. Release 2.0 is the
+first release of the 1 GHz grade. Release 1.1 is the current release of the
+800 MHz grade, and releases 1.0 and 1.1 can still be built from the same
+checkout.
+
+Release 2.0
+-----------
+
+Release 2.0 is run ``release_2_0``. It is the 1 GHz grade of the block: the
+function of release 1.1 in core cycles, with the same ports, macros, die,
+pin shapes and pin order, so it drops into release 1.1's place on the chip.
+It has no RTL or testbench change of its own. Release 1.1's sources are
+synthesized at 1,000 ps and laid out afresh (``grade_1000/grade.mk``), with
+these settings of the grade (``grade_1000/flow.tcl``,
+``tools/synth_1000.tcl``):
+
+* SLVT cells are allowed on data logic in synthesis and repair, and after the
+  ECO stage every SLVT cell with 150 ps or more of setup slack is swapped back
+  to LVT wherever 100 ps stays through it, so SLVT stays on the
+  setup-critical paths (690 cells swapped, 1.58% SLVT left).
+* The core is release 1.1's, 3,440 sites by 1,032 rows, and every signal pin
+  is copied shape for shape from release 1.1's DEF, since the pin placer's
+  answer follows the netlist.
+* Each reset synchronizer's first stage is moved next to its pin after global
+  placement. A reset input has only about 77 ps inside the block at 1 ns.
+
+The constraints are those of the 800 MHz grade. The core period comes from
+one place, the mode variable ``CORE_PERIOD_PS`` of each sign-off
+configuration, which the build reads and passes to every tool, and the
+divided periods, the 3% uncertainties and the bounds of one core period
+follow from it. Releases 1.0 and 1.1 rebuild byte for byte with it. The plan
+of the grade, its budgets and their review are in the plan and budgets page
+of the grade and in the design review (rows G1 to G13). The runs from the
+baseline to the release are recorded in ``runs/grade_1000.rst``.
+
+Verdict of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+In the working tree, ``make signoff RELEASE=2.0 SIGNOFF_FLAGS=--record``
+built run ``release_2_0`` and ended with ``SIGNOFF PASS kumasi_tsq_1000: 29
+passed`` (not applicable: antenna, rebuilt, levels, faults, and record in the
+recording run). The frozen check against release 1.1's DEF passed on ports,
+pins, pin order and outline. The clock and hold reports, the floorplan check
+against release 1.1, the own checks, the bench checks and extra runs at 1 ns,
+the exception list and the port timing passed on the same layout.
+
+==================================  ==============================  ==============================
+Figure                              Release 1.1 (800 MHz)           Release 2.0 (1 GHz)
+==================================  ==============================  ==============================
+Core period                         1,250 ps                        1,000 ps
+Setup WNS at SS, both modes         +63.5 ps                        +54.1 ps
+Hold WNS at FF, both modes          +7.6 ps                         +6.9 ps
+Hold cells                          3,567                           2,770
+Core tree insertion at SS           330.7 ps                        337.8 ps
+Skew in a domain / at a crossing    27.7 ps / 29.1 ps               24.9 ps / 25.8 ps
+Static IR drop, VDD / VSS           0.80% / 0.76%                   0.99% / 1.19%
+Power (sign-off workload)           89.56 mW                        111.46 mW
+Idle standard-cell power            6.7%                            6.6%
+SLVT cells                          1.01%                           1.58%
+Synthesized / placed cells          68,492 / 79,057                 68,286 / 78,988
+Mutants, all / control              27 of 30 / 16 of 20             27 of 30 / 16 of 20
+Coverage, lines / branches          99.3% / 92.8%                   99.3% / 92.8%
+Full rate, every profile dependent  620 ns constant                 496 ns constant, 480 ns stated
+Rate at a 600 ns round trip         1,000 per 1,000                 832 per 1,000
+==================================  ==============================  ==============================
+
+The worst setup path of release 2.0 is the counters' read-modify-write, the
+same class as release 1.1's (``u_counters/rmw_data[0][3]`` to the write data
+of ``u_counter0``). The worst hold path is a packet input into the input
+buffer (``pkt_desc_fields[407]`` to ``u_pkt_in/skid_entry[437]``) in the scan
+mode at FF.
+
+Round-trip bound of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The TCAM's round trip does not shrink with this block's clock, and the grade
+states its own bound as a changed requirement: full rate with every profile
+dependent up to 480 ns (496 ns measured for a constant round trip, R + 2S up
+to 488 ns in the worst arrangement found), and at 600 ns 832 packets per
+1,000 packet cycles, about 208 Mpps, with every result correct. Full rate at
+600 ns would need about 310 tags, a ninth tag bit that the response word does
+not have. Every time counted in ticks shrinks with the clock as well (a tick
+is 16 ns), so the PHY may take at most 4,080 ns to answer, and at 600 ns one
+resend at the head of the ROB is covered only with a ``TIMEOUT`` of 49 ticks
+or less. The specification (section Speed grade 1000), the interface
+document (section Full-rate bound of the 1 GHz grade) and the integration
+notes (section 1 GHz grade) give the figures and the runs that measured them.
+
+Known limitations of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Full rate at 600 ns of round trip is not possible (above). The bound of
+  R + 2S up to 488 ns is the worst arrangement found, not a proven worst.
+* The SRAM views are typical only, so paths through the SRAMs and their
+  power rest on the 10% derate and are estimates, as in release 1.1.
+* The core tree's insertion delay has 12.2 ps to spare at SS, and hold at FF
+  6.9 ps.
+* The port timing comparison checks an input bit only where sign-off keeps
+  that bit's path, so some bus, mode and corner combinations are left
+  unchecked (mostly packet-input setup and ring-input hold), as the check
+  lists.
+* What release 1.1 leaves open and the design did not change stays open.
+  Sign-off ran the DRC deck on 116 of the die's 580 windows. Its RTL check
+  rests 18 of 46,773 compare points (``lnk_tx_word`` bits) on 20,000 random
+  cycles rather than a proof. The mutants that survive the sign-off bench are
+  those of release 1.1 (``tb/README.rst``).
 
 Release 1.1
 -----------

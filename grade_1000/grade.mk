@@ -38,9 +38,12 @@ signoff-2.0:
 	$(MAKE) --no-print-directory final views picture RUN=$(RUN) RELEASE=2.0
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -D run=$(RUN) --out $(BUILD_DIR)/signoff-$(RUN) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
-	$(MAKE) --no-print-directory clock-report RUN=$(RUN) RELEASE=2.0 || failed="$$failed clock-report"; \
-	$(MAKE) --no-print-directory hold-report RUN=$(RUN) RELEASE=2.0 || failed="$$failed hold-report"; \
-	$(MAKE) --no-print-directory check-floorplan RUN=$(RUN) RELEASE=2.0 FLOORPLAN_CHECK_DEF=$(GRADE_FINAL)/kumasi_tsq.def \
+	$(MAKE) --no-print-directory -o $(BUILD_DIR)/$(RUN)/layout/finish.odb clock-report RUN=$(RUN) RELEASE=2.0 \
+		|| failed="$$failed clock-report"; \
+	$(MAKE) --no-print-directory -o $(BUILD_DIR)/$(RUN)/layout/finish.odb hold-report RUN=$(RUN) RELEASE=2.0 \
+		|| failed="$$failed hold-report"; \
+	$(MAKE) --no-print-directory -o $(BUILD_DIR)/$(RUN)/layout/place.odb check-floorplan RUN=$(RUN) RELEASE=2.0 \
+		FLOORPLAN_CHECK_DEF=$(GRADE_FINAL)/kumasi_tsq.def \
 		|| failed="$$failed check-floorplan"; \
 	$(MAKE) --no-print-directory own-checks RELEASE=2.0 CHECK_NETLIST=$(GRADE_FINAL)/kumasi_tsq.v CHECK_DEF=$(GRADE_FINAL)/kumasi_tsq.def \
 		|| failed="$$failed own-checks"; \

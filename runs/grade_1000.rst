@@ -113,3 +113,49 @@ Run ``g3`` keeps SLVT only where setup needs it. Each swap is timed and kept
 only if every path through the cell keeps 100 ps, so the worst slack and hold
 did not move. No RTL change was needed: no class failed, so none of the
 retiming candidates named by the plan was taken.
+
+Release run, ``release_2_0``
+----------------------------
+
+``make signoff RELEASE=2.0 SIGNOFF_FLAGS=--record`` built run
+``release_2_0`` with the settings of ``g3``, and its DEF is the same, byte for
+byte, as ``g3``'s. The sign-off command ended with::
+
+    SIGNOFF PASS kumasi_tsq_1000: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Lines from its reports:
+
+::
+
+    slack  max  setup  0.054102  u_counters/u_counter0/u_macro/wd_in[63]  u_counters/rmw_data[0][3]$_DFFE_PP_/QN   (func, SS)
+    worst  min  0.006859                                                                                             (scan, FF)
+    drop/VDD  0.98529 % (at most 3), 6.9 mV at sram_clock_3_buffer (98.82, 142.29)
+    drop/VSS  1.1886 % (at most 3), 8.32 mV at clkbuf_leaf_0_sram_clock_4 (21.816, 103.14)
+    PASS clock_slow_func_core_insertion_ps 337.8 ps against 350 ps
+    PASS clock_slow_func_clk_core_clk_pkt_skew_ps 25.8 ps against 80 ps
+    hold report: PASS 2770 hold cells counted
+    idle_power: sustained: cells 26.472 mW (sequential 13.173, combinational 7.275, clock 6.025), macros 39.626 mW left out
+    idle_power: idle: cells 1.756 mW (sequential 0.384, combinational 0.382, clock 0.990), macros 34.064 mW left out
+    vt_share: PASS SLVT 1.58% within 28.0%
+    scan_shift: PASS 8 chains shift intact
+    extra-runs:   FIGURE spread_packets_per_kcycle 832     (spread_limit +rtt_short=600 +rtt_long=600)
+    port timing: PASS every window of run release_2_0 within its limit
+    port compare: PASS, 8308 pins within 1 ps
+
+.. image:: layout_release_2_0.png
+   :width: 300
+   :alt: Release 2.0, run release_2_0
+
+Against the baseline the worst setup path moved from the tag allocator back to
+the counters' read-modify-write (+54.1 ps in sign-off, against +39.6 ps for
+``g_base``), and hold at FF is +6.9 ps with 2,770 hold cells (3,567 in release
+1.1). The hand-off set of the first pass failed once because a concurrent
+rebuild of release 1.1's sources made the reports' make start the layout
+again. That layout came out byte for byte the same, and the recipe now holds
+the finished layout for the reports as it does for the views.
+
+Not run or left open: the port windows are compared only on the bits whose
+path sign-off keeps, so 30 combinations of bus, mode, check and corner have no
+bit compared (``pkt_desc_valid``, ``pkt_res_ready`` and ``ring_in_data`` hold
+among them, listed by ``make port-compare``). The DRC deck ran on 116 of 580
+windows, as for release 1.1.

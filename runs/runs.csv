@@ -28,3 +28,7 @@ release (clean clone da69b3c),2026-12-20,gds,63.5,0.0,7.7,0,0,11725.0,tag v1.0; 
 release_1_1 (trial11),2026-12-21,gds,63.5,0.0,7.6,0,0,11725.0,ECO of release 1.0: rob_space clock pin moved to an ungated leaf; 0 cells added or removed; 2 nets rerouted; whole sign-off 29 passed and record failed (no 1.1 figures recorded yet)
 release_1_1,2026-12-21,gds,63.5,0.0,7.6,0,0,11725.0,the same layout; whole sign-off with --record: SIGNOFF PASS 29 passed; frozen applied; source checks rerun and recorded with the final testbench
 release_1_1 (clean clone c9b0ff9),2026-12-21,gds,63.5,0.0,7.6,0,0,11725.0,release 1.1; make signoff from a clean clone with empty build and HOME: base DEF byte-identical; SIGNOFF PASS kumasi_tsq_1_1 29 passed; record 22 of 22; frozen applied; every own check; CI 11 of 11
+g_base,2026-12-21,gds,46.6,0.0,8.3,0,0,11728.4,1 GHz grade baseline: release 1.1's RTL at 1000 ps with SLVT allowed on data logic on release 1.1's core; whole sign-off 28 passed (setup +39.6 ps; hold +6.8 ps; IR 1.08%); failed frozen (pins placed anew) and record
+g2,2026-12-21,gds,46.7,0.0,8.1,0,0,,pins copied from release 1.1's DEF; reset synchronizers' first stages next to their pins; reset bound +64.6 ps at global route (was +16.0)
+g3,2026-12-21,gds,46.7,0.0,8.1,0,0,,g2 with SLVT swapped back to LVT where 150 ps of setup slack (690 cells); SLVT 1.58% (was 2.46%)
+release_2_0,2026-12-21,gds,46.7,0.0,8.1,0,0,11711.1,release 2.0 (1 GHz grade); same DEF as g3; make signoff RELEASE=2.0: SIGNOFF PASS kumasi_tsq_1000 29 passed (setup +54.1 ps; hold +6.9 ps; IR 0.99/1.19%); core insertion 337.8 ps; idle 6.6%; SLVT 1.58%

@@ -18,6 +18,26 @@ kumasi_tsq,setup_slack_ns,0.063505
 kumasi_tsq,synth_cells,68597
 kumasi_tsq,timed_endpoints,63874
 kumasi_tsq,wire_length_um,785068
+kumasi_tsq_1000,bench_idle_end_ns,41800
+kumasi_tsq_1000,bench_idle_start_ns,41000
+kumasi_tsq_1000,bench_packets_per_kcycle,1000
+kumasi_tsq_1000,bench_spread_packets_per_kcycle,1000
+kumasi_tsq_1000,bench_sustained_end_ns,39920
+kumasi_tsq_1000,bench_sustained_start_ns,23920
+kumasi_tsq_1000,bench_turnaround_cycles,8
+kumasi_tsq_1000,cell_area_um2,11711.1
+kumasi_tsq_1000,core_area_um2,51760.2
+kumasi_tsq_1000,die_area_um2,53785
+kumasi_tsq_1000,excepted_endpoints,364
+kumasi_tsq_1000,exceptions,12
+kumasi_tsq_1000,hold_slack_ns,0.006859
+kumasi_tsq_1000,max_delays_ns,1
+kumasi_tsq_1000,period_ns,1
+kumasi_tsq_1000,power_mw,111.459
+kumasi_tsq_1000,setup_slack_ns,0.054102
+kumasi_tsq_1000,synth_cells,68286
+kumasi_tsq_1000,timed_endpoints,63874
+kumasi_tsq_1000,wire_length_um,776642
 kumasi_tsq_1_1,bench_idle_end_ns,50305
 kumasi_tsq_1_1,bench_idle_start_ns,49305
 kumasi_tsq_1_1,bench_packets_per_kcycle,1000
