@@ -303,7 +303,7 @@ leave its own drop out of that figure.
 1 GHz grade
 -----------
 
-The 1 GHz grade (release 2.0) drops into the same place on the chip as the 800
+The 1 GHz grade (release 2.0, commit 9701144, run ``release_2_0``) drops into the same place on the chip as the 800
 MHz grade. It has the same die (190.08 x 282.96 um), the same ports and the
 same 14 macros, and its pins are copied shape for shape and in the same order
 from release 1.1's layout. Release 2.0 is laid out afresh from its own

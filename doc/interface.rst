@@ -502,7 +502,7 @@ is queued.
 Full-rate bound of the 1 GHz grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The 1 GHz grade (release 2.0) has the same ports and does the same in core
+The 1 GHz grade (release 2.0, commit 9701144) has the same ports and does the same in core
 cycles. ``clk_core`` runs at 1 GHz, ``clk_link_out`` at 500 MHz and the
 packet clock at 250 MHz, so full rate is one packet every 4 ns (250 Mpps).
 ``clk_ring`` stays at 100 MHz. Every rule on this page that counts core

@@ -9,7 +9,8 @@ checkout.
 Release 2.0
 -----------
 
-Release 2.0 is run ``release_2_0``. It is the 1 GHz grade of the block: the
+Release 2.0 is commit 9701144, run ``release_2_0``. Later commits change
+only documents and run records. It is the 1 GHz grade of the block: the
 function of release 1.1 in core cycles, with the same ports, macros, die,
 pin shapes and pin order, so it drops into release 1.1's place on the chip.
 It has no RTL or testbench change of its own. Release 1.1's sources are
@@ -39,7 +40,19 @@ baseline to the release are recorded in ``runs/grade_1000.rst``.
 Verdict of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~
 
-In the working tree, ``make signoff RELEASE=2.0 SIGNOFF_FLAGS=--record``
+A clean clone of commit 9701144, with an empty build folder and ``HOME``,
+ran ``make signoff RELEASE=2.0``. It rebuilt releases 1.0 and 1.1 with the
+DEFs of runs ``release`` and ``release_1_1`` byte for byte, laid out the
+grade with the same DEF as the working tree's run, and ended with ``SIGNOFF
+PASS kumasi_tsq_1000: 30 passed`` (the lock check and the record check
+within 2% on all 22 figures included) and ``signoff: PASS`` for the clock and
+hold reports, the floorplan check against release 1.1, the own checks, the
+bench checks, the extra runs, the exception list, the port timing and its
+comparison with sign-off, and the hand-off set. In the same clone ``make
+signoff`` then signed off release 1.1 again (``SIGNOFF PASS kumasi_tsq_1_1: 30 passed`` and ``signoff: PASS``). ``.ci/run``
+passed on a clean clone of the same commit, 14 of 14.
+
+Before that, in the working tree, ``make signoff RELEASE=2.0 SIGNOFF_FLAGS=--record``
 built run ``release_2_0`` and ended with ``SIGNOFF PASS kumasi_tsq_1000: 29
 passed`` (not applicable: antenna, rebuilt, levels, faults, and record in the
 recording run). The frozen check against release 1.1's DEF passed on ports,

@@ -798,7 +798,7 @@ to it and is shared out at integration.
 Speed grade 1000
 ----------------
 
-The 1 GHz grade is release 2.0 of the block, with ``clk_core`` at 1,000 ps. It
+The 1 GHz grade is release 2.0 of the block (commit 9701144, run ``release_2_0``), with ``clk_core`` at 1,000 ps. It
 has the function of release 1.1 in core cycles, and the same ports, 14
 macros, die (190.08 x 282.96 um), pin shapes and pin order as the 800 MHz
 grade, so both grades drop into the same place on the chip. The pins are

@@ -159,3 +159,23 @@ path sign-off keeps, so 30 combinations of bus, mode, check and corner have no
 bit compared (``pkt_desc_valid``, ``pkt_res_ready`` and ``ring_in_data`` hold
 among them, listed by ``make port-compare``). The DRC deck ran on 116 of 580
 windows, as for release 1.1.
+
+Clean clone
+-----------
+
+A clean clone of commit 9701144 beside the project's lock folder, with an
+empty build folder and ``HOME``, ran ``make signoff RELEASE=2.0``::
+
+    SIGNOFF PASS kumasi_tsq_1000: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    signoff: PASS, release 2.0: release 1.1 rebuilt, sign-off command with the frozen table, clock and hold reports, floorplan check against release 1.1, own checks, bench checks, extra runs, exception list, port timing against sign-off and hand-off set
+
+Its DEFs of runs ``release``, ``release_1_1`` and ``release_2_0`` were
+5216e38f, ccf8695a and d8de63c2, the same as the working tree's. An earlier
+clean clone in a folder without the lock folder beside it gave the same DEFs
+and the same result, with the lock check not applicable there.
+In the same clone ``make signoff`` then signed off release 1.1 again::
+
+    SIGNOFF PASS kumasi_tsq_1_1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    signoff: PASS, release 1.1: base, sign-off command with the frozen table, patch record and pictures, clock and hold reports, floorplan check, own checks, bench checks, extra runs, exception list and hand-off set
+
+``.ci/run`` on a clean clone passed 14 of 14.
