@@ -445,6 +445,7 @@ that fails without its fix. The status column gives the latest run of each check
        functional path at 1 ns, and cited a run record that did not exist.
      - minor
      - The label is corrected, and the baseline's record is
-       ``runs/grade_baseline.rst``.
+       ``runs/grade_1000.rst`` (section Baseline, run g_base), which the plan
+       and this row now name. The row had named a record that does not exist.
      - the run record
      - corrected

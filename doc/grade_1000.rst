@@ -15,7 +15,7 @@ changes. The review of this plan is in the design review (rows G1 to G4 and
 G5 onwards). The figures named "baseline" come from run ``g_base``: release
 1.1's RTL synthesized at 1,000 ps with SLVT allowed on data logic, and laid out
 by release 1.1's flow on release 1.1's core, with scan flops, clock gates, 5%
-OCV (10% on the SRAMs) and the grade's uncertainties in (``runs/grade_baseline.rst``).
+OCV (10% on the SRAMs) and the grade's uncertainties in (``runs/grade_1000.rst``).
 
 Clocks and constraints
 ----------------------
@@ -141,7 +141,7 @@ their share:
 
 The placement figures are the class table of ``place_timing.rpt``, and the
 global-route figures that of the detailed report, both kept with the run record
-(``runs/grade_baseline.rst``).
+(``runs/grade_1000.rst``).
 
 The reset inputs are the narrowest budget of the grade. Each enters on the
 south or north edge with 500 ps of outside delay counted from the clock's mean

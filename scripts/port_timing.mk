@@ -24,7 +24,7 @@ port-timing: scripts/port_timing.tcl scripts/port_timing.py $(CONSTRAINTS)
 		if [ $$result -ne 0 ]; then status=1; grep -q '^port timing: FAIL' $$session.log || tail -3 $$session.log; fi; \
 		done; done; \
 		if [ $$status -ne 0 ]; then echo "port timing: FAIL in a timing session, see port_timing_*.log"; exit 1; fi; \
-		python3 $(CURDIR)/scripts/port_timing.py --layout-dir $(abspath $(LAYOUT_DIR)) --run $(RUN) --doc-dir $(CURDIR)/$(PORT_DOC_DIR)
+		python3 $(CURDIR)/scripts/port_timing.py --layout-dir $(abspath $(LAYOUT_DIR)) --run $(RUN) --release $(RELEASE) --doc-dir $(CURDIR)/$(PORT_DOC_DIR)
 
 # Compare the windows with sign-off's slack on the same pins. Sign-off counts most budgets from the
 # register that its mean-arrival helper picked, so each mode and corner gets an OpenSTA session of
