@@ -31,6 +31,80 @@ if {[info exists cells_at_pins]} {
     }
 }
 
+# Put groups of spare gates on a regular grid over the standard-cell area, for metal-only changes.
+# A grid point whose group would touch a macro or its halo gets none. The gates' inputs are tied
+# low by the group's own tie cell, and the cells and the tie net are kept out of timing repair.
+if {[info exists spare_group]} {
+    set core [$block getCoreArea]
+    lassign $spare_pitch pitch_x pitch_y
+    set step_x [expr {int(round($pitch_x * $dbu))}]
+    set step_y [expr {int(round($pitch_y * $dbu))}]
+    set row_height [[lindex [$block getRows] 0] getSite]
+    set row_height [$row_height getHeight]
+    set masters [lmap name [concat $spare_tie $spare_group] { [ord::get_db] findMaster $name }]
+    if {"NULL" in $masters} {
+        error "spare_group or spare_tie names a cell that the kit does not have"
+    }
+    set group_width 0
+    foreach master $masters {
+        incr group_width [$master getWidth]
+    }
+    set keepouts [lmap blockage [$block getBlockages] { $blockage getBBox }]
+    set spare_report [open $run_dir/spares.rpt w]
+    puts $spare_report "spare group: [concat $spare_tie $spare_group]"
+    puts $spare_report [format "grid pitch: %.2f x %.2f um, from the core's south-west corner" $pitch_x $pitch_y]
+    set groups 0
+    set skipped 0
+    for {set column 0} {[$core xMin] + ($column + 1) * $step_x <= [$core xMax]} {incr column} {
+        for {set row 0} {[$core yMin] + ($row + 1) * $step_y <= [$core yMax]} {incr row} {
+            set left [expr {[$core xMin] + $column * $step_x + ($step_x - $group_width) / 2}]
+            set bottom [expr {[$core yMin] + $row * $step_y + $step_y / 2}]
+            set bottom [expr {$bottom - ($bottom - [$core yMin]) % $row_height}]
+            set right [expr {$left + $group_width}]
+            set top [expr {$bottom + $row_height}]
+            set clear 1
+            foreach box $keepouts {
+                if {$left < [$box xMax] && $right > [$box xMin] && $bottom < [$box yMax] && $top > [$box yMin]} {
+                    set clear 0
+                    break
+                }
+            }
+            if {!$clear} {
+                incr skipped
+                continue
+            }
+
+            # Create the group side by side in one row, the tie cell first
+            set prefix spare_${column}_${row}
+            set tie_net [odb::dbNet_create $block ${prefix}_tie]
+            set x $left
+            foreach master $masters {
+                set kind [lindex [split [$master getName] _] 0]
+                set inst [odb::dbInst_create $block $master ${prefix}_$kind]
+                foreach mterm [$master getMTerms] {
+                    if {[$mterm getSigType] ne "SIGNAL"} continue
+                    set iterm [$inst findITerm [$mterm getName]]
+                    if {$master eq [lindex $masters 0] && [$mterm getIoType] eq "OUTPUT"} {
+                        $iterm connect $tie_net
+                    } elseif {$master ne [lindex $masters 0] && [$mterm getIoType] eq "INPUT"} {
+                        $iterm connect $tie_net
+                    }
+                }
+                $inst setLocation $x $bottom
+                $inst setPlacementStatus PLACED
+                $inst setDoNotTouch 1
+                incr x [$master getWidth]
+            }
+            $tie_net setDoNotTouch 1
+            puts $spare_report [format "group %s at %.3f %.3f um" $prefix [expr {double($left) / $dbu}] [expr {double($bottom) / $dbu}]]
+            incr groups
+        }
+    }
+    puts $spare_report "groups: $groups, cells: [expr {$groups * [llength $masters]}], grid points without a group: $skipped"
+    close $spare_report
+    puts "flow: $groups spare groups of [llength $masters] cells on a $pitch_x x $pitch_y um grid, $skipped grid points blocked"
+}
+
 # Find the flop inputs that a net reaches, through buffers and inverters
 proc flop_loads {net} {
     set loads {}
