@@ -18,16 +18,20 @@ LAYOUT_DIR := $(RUN_DIR)/layout
 # the patches in eco/, applied to copies under build/eco/src (eco/eco.mk). Both are the 800 MHz
 # grade. Release 2.0 (RELEASE=2.0, run release_2_0) is the 1 GHz grade: release 1.1's sources with
 # the grade's own changes in grade_1000/, laid out afresh by the whole flow (grade_1000/grade.mk).
+# Release 3.0 (RELEASE=3.0, run release_3_0) is the 1 GHz grade's compact outline: release 2.0's
+# sources and synthesis settings in a smaller die with its own floorplan (compact/compact.mk).
 RELEASE ?= 1.1
 FLOW_GRADE_SETTINGS :=
 BASE_RUN := release
 ECO_RUN := release_1_1
 GRADE_RUN := release_2_0
+COMPACT_RUN := release_3_0
 ECO_SRC := $(BUILD_DIR)/eco/src
 GRADE_SRC := $(BUILD_DIR)/grade_1000/src
 SIGNOFF_CONFIG.1.0 := signoff/kumasi_tsq.toml
 SIGNOFF_CONFIG.1.1 := signoff/kumasi_tsq_1_1.toml
 SIGNOFF_CONFIG.2.0 := signoff/kumasi_tsq_1000.toml
+SIGNOFF_CONFIG.3.0 := signoff/kumasi_tsq_1000_compact.toml
 ifeq ($(RELEASE),1.0)
 SRC_ROOT := .
 RTL_LIST := rtl/files.f
@@ -39,8 +43,14 @@ SRC_ROOT := $(GRADE_SRC)
 RTL_LIST := $(GRADE_SRC)/files.f
 SYNTH_SETTINGS := tools/synth_1000.tcl
 FLOW_GRADE_SETTINGS := $(CURDIR)/grade_1000/flow.tcl
+else ifeq ($(RELEASE),3.0)
+SRC_ROOT := $(GRADE_SRC)
+RTL_LIST := $(GRADE_SRC)/files.f
+SYNTH_SETTINGS := tools/synth_1000.tcl
+FLOW_GRADE_SETTINGS := $(CURDIR)/compact/flow.tcl
+COMPACT_SETTINGS := grade_1000/flow.tcl compact/pins.def
 else
-$(error RELEASE is 1.0, 1.1 or 2.0, not $(RELEASE))
+$(error RELEASE is 1.0, 1.1, 2.0 or 3.0, not $(RELEASE))
 endif
 SIGNOFF_CONFIG := $(SIGNOFF_CONFIG.$(RELEASE))
 
@@ -61,7 +71,7 @@ BENCH_PERIOD_NS := $(shell awk 'BEGIN { printf "%g", $(CORE_PERIOD_PS) / 1000 }'
 
 RTL_SOURCES := $(shell cat $(RTL_LIST) 2>/dev/null)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
-LAYOUT_SETTINGS := flow/config.tcl flow/load.tcl $(FLOW_GRADE_SETTINGS)
+LAYOUT_SETTINGS := flow/config.tcl flow/load.tcl $(FLOW_GRADE_SETTINGS) $(COMPACT_SETTINGS)
 
 .PHONY: all synth floorplan place check-floorplan equivalence ci-flow early ci-signoff own-test
 
@@ -77,7 +87,7 @@ synth: $(SYNTH_DIR)/kumasi_tsq.v
 $(LAYOUT_DIR)/floorplan.odb: $(SYNTH_DIR)/kumasi_tsq.v flow/floorplan.tcl $(LAYOUT_SETTINGS)
 	$(call layout_stage,floorplan)
 
-$(LAYOUT_DIR)/macros.odb: $(LAYOUT_DIR)/floorplan.odb flow/macros.tcl
+$(LAYOUT_DIR)/macros.odb: $(LAYOUT_DIR)/floorplan.odb flow/macros.tcl flow/macro_plan.tcl
 	$(call layout_stage,macros)
 
 $(LAYOUT_DIR)/pins.odb: $(LAYOUT_DIR)/macros.odb flow/pins.tcl
@@ -198,12 +208,14 @@ equivalence: $(RUN_DIR)/equivalence/pass
 ci-flow: place check-floorplan
 
 # Constraints and taps of the placed design against the sign-off limits
+EARLY_CONFIG := $(if $(filter 3.0,$(RELEASE)),$(SIGNOFF_CONFIG),signoff/kumasi_tsq.toml)
 early: $(LAYOUT_DIR)/place.odb
-	signoff run signoff/kumasi_tsq.toml --early $(LAYOUT_DIR)/place.def
+	signoff run $(EARLY_CONFIG) --early $(LAYOUT_DIR)/place.def --out $(BUILD_DIR)/signoff-early-$(RUN)
 
 # Sign-off groups that need only the sources of the release: lock, design, testbench, coverage and mutants
+CI_SIGNOFF_GROUPS := lock,design,bench,coverage,mutants
 ci-signoff: $(RTL_LIST)
-	signoff run $(SIGNOFF_CONFIG.$(RELEASE)) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff-ci-$(RELEASE)
+	signoff run $(SIGNOFF_CONFIG.$(RELEASE)) --only $(CI_SIGNOFF_GROUPS) --out $(BUILD_DIR)/signoff-ci-$(RELEASE)
 
 # Own checks, each run against good and bad inputs
 own-test:
@@ -308,3 +320,4 @@ signoff-1.0:
 
 include eco/eco.mk
 include grade_1000/grade.mk
+include compact/compact.mk

@@ -1,0 +1,101 @@
+# Kumasi-TSQ compact outline sign-off configuration (release 3.0)
+include = "signoff/kumasi_tsq_1000_compact.limits.toml"
+design = "grade_1000/design.json"
+patience = 4
+
+# The compact release run, laid out in the smaller die from its own synthesis of release 2.0's RTL
+[vars]
+run = "release_3_0"
+
+[files]
+synth = "build/$run/synth/kumasi_tsq.v"
+def = "build/$run/final/kumasi_tsq.def"
+gds = "build/$run/final/kumasi_tsq.gds"
+
+# Functional mode
+[[mode]]
+name = "func"
+sdc = ["constraints/kumasi_tsq_func.sdc"]
+# The grade's core period, which the constraints and the build read
+vars = { CORE_PERIOD_PS = "1000" }
+
+# Scan shift
+[[mode]]
+name = "scan"
+sdc = ["constraints/kumasi_tsq_scan.sdc"]
+# The grade's core period, which bounds the reset inputs in shift too
+vars = { CORE_PERIOD_PS = "1000" }
+
+# Macros, with the project's own models
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.v"]
+
+# Scan chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after the first global placement"
+
+# Power measured over the sustained window of the workload run
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "sustained_start_ns"
+to_ns = "sustained_end_ns"
+
+# Ring handshake: four-phase request and acknowledge through two-flop synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.cmd_req", "u_config.cmd_ack"]
+reason = "four-phase request from the ring node and acknowledge from the core, each through a two-flop synchronizer"
+
+# Command words, held stable while the request is high
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.cmd_opcode", "u_ring_node.cmd_addr", "u_ring_node.cmd_wdata"]
+reason = "the ring node holds the command stable from before it raises the request until the acknowledge; the core loads it on the synchronized rising request"
+
+# Reply words, held stable while the acknowledge is high
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.cmd_status", "u_config.cmd_rdata"]
+reason = "the core holds the status and read data stable from before it raises the acknowledge until the request falls; the ring node loads them on the synchronized acknowledge"
+
+# Reset inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clocks.u_rst_sync.sync_meta"]
+reason = "asynchronous block reset, synchronized once on the core clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_link_n"]
+to = ["u_clocks.u_link_sync.sync_meta"]
+reason = "asynchronous link reset, synchronized on the core clock that also times the link domain's release"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n"]
+to = ["u_clocks.u_ring_sync.sync_meta"]
+reason = "asynchronous ring reset, synchronized on the ring clock"
+
+# Release 2.0, whose ports and pin order the compact outline keeps on its smaller die
+[frozen]
+start = "build/release_2_0/final/kumasi_tsq.def"
+keep = ["ports", "pin_order"]
+reason = "the compact outline is the 1 GHz grade in a smaller slot: it keeps release 2.0's ports and the edge and order of every pin, while its die, pin places, cells, trees and wires are new"
