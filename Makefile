@@ -200,7 +200,8 @@ FLOORPLAN_CHECK_FLAGS := $(if $(FLOW_GRADE_SETTINGS),--config $(FLOW_GRADE_SETTI
 	--same-as $(BUILD_DIR)/$(ECO_RUN)/final/kumasi_tsq.def)
 check-floorplan: $(LAYOUT_DIR)/place.odb
 	python3 scripts/check_floorplan.py --def $(FLOORPLAN_CHECK_DEF) --floorplan-def $(LAYOUT_DIR)/floorplan.def \
-		--config flow/config.tcl $(FLOORPLAN_CHECK_FLAGS) --lef-dir $(PLATFORM_DIR)/lef
+		--config flow/config.tcl $(FLOORPLAN_CHECK_FLAGS) \
+		$(if $(FLOW_TRIAL_SETTINGS),--config $(FLOW_TRIAL_SETTINGS)) --lef-dir $(PLATFORM_DIR)/lef
 
 equivalence: $(RUN_DIR)/equivalence/pass
 
