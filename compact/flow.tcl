@@ -18,14 +18,16 @@ set pins_from_def [file normalize [file join [file dirname [info script]] pins.d
 # Five macro columns and three channels, from west to east. No column holds three 256x128 macros,
 # so the reorder buffer takes a double column (W2) whose two halves face opposite ways, and E3
 # stands back to back with E2 facing the centre. Each row lists its macros from west to east with
-# the side that their pins face. A gap splits a column at the height of the edge pins.
+# the side that their pins face. A gap splits a column at the height of the edge pins. The three
+# request-log macros all face the east channel, beside the framer, and the second retained-key
+# macro faces the centre from E3 (arrangement B of the plan).
 set macro_plan {
     column W1 {{u_rob0 east} gap {u_rob1 east}}
     channel west 15.0
     column W2 {{u_rob2 west u_rob3 east} gap {u_profile0 east} {u_profile1 east}}
     channel centre 22.48
-    column E3 {{u_tag_ctx west} {u_log2 west} gap {u_counter0 west} {u_counter1 west}}
-    column E2 {{u_retained0 east} gap {u_retained1 east}}
+    column E3 {{u_tag_ctx west} {u_retained1 west} gap {u_counter0 west} {u_counter1 west}}
+    column E2 {{u_retained0 east} gap {u_log2 east}}
     channel east 15.0
     column E1 {{u_log0 west} gap {u_log1 west}}
 }
@@ -37,4 +39,4 @@ set spare_group {
     INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R
     AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R AO22x1_ASAP7_75t_R
 }
-set spare_pitch {17.28 17.28}
+set spare_pitch {17.28 14.40}

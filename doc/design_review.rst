@@ -11,7 +11,11 @@ reset or a full ROB, and the full-rate bound with every profile dependent),
 which took place before the RTL was changed. Rows G1 to G4 are the findings on
 the plan of the 1 GHz grade (release 2.0), and rows G5 to G13 come from a
 review of that grade's plan and budgets (``doc/grade_1000.rst``) against the
-baseline run ``g_base``, before the first change for the grade.
+baseline run ``g_base``, before the first change for the grade. Rows A1 to A4
+are the findings on the plan of the compact outline (release 3.0), and rows
+A5 to A13 come from a review of that plan (``doc/compact.rst``) and its
+scripts against the trial runs ``c_a`` to ``c_c`` at placement and global
+route, before the first routed layout of the outline.
 
 A serious finding loses or corrupts data, stops the block or misses a target,
 and each names a testbench run (``+test=NAME``), a model or a layout report
@@ -449,3 +453,144 @@ that fails without its fix. The status column gives the latest run of each check
        and this row now name. The row had named a record that does not exist.
      - the run record
      - corrected
+   * - A1
+     - LOG2 and the two counter macros need 20.72 by 139.2 um, and no free
+       height in four columns holds LOG2's 88 um, so a fifth column is
+       needed. Five columns take 120.3 um of the 172.8 um core and leave
+       52.5 um. A fifth column with a channel of its own needs four channels
+       of 15 um (60 um), and channel shares would give a 13.1 um west
+       channel.
+     - serious
+     - Five columns, E3 back to back with E2 and facing the centre, and
+       three channels set as widths (15, 22.48 and 15 um). A second and a
+       third arrangement go to global route beside the first.
+     - the floorplan check (channel widths, halos, macro places); overflow
+       and setup slack of each arrangement in ``runs/compact.rst``
+     - passes: channels 15.000, 22.480 and 15.000 um (floorplan check, runs
+       ``c_a`` to ``c_c``)
+   * - A2
+     - A 22.5 um centre channel holds 5,830 um2 of rows, and the per-tag state
+       and field select are about 5,650 um2 of the 11,711 um2 finished in
+       release 2.0, so the centre would be about 97% full before the free
+       list, the ROB bits, the configuration, the clock root and the spares.
+     - serious
+     - Density is budgeted by region: the centre logic spreads into W2's and
+       E3's gaps, about 10,500 um2 in all.
+     - ``scripts/region_density.py`` at placement and global route of each
+       arrangement; overflow and congestion in the run record
+     - passes: centre 50% to 59%, W2's and E3's gaps 55% to 62% at global
+       route (runs ``c_a`` to ``c_c``)
+   * - A3
+     - The packet and link pin spans were given as 208 and 200 um. The pin
+       regions are 104 and 100 um, and the pins take about 98 and 66 um.
+       W2's gap is about 74 um against 97 um in release 2.0, so part of the
+       packet region faces macros.
+     - moderate
+     - The plan states the 104 and 100 um regions, centres the edge columns'
+       gaps on mid-height and compares W2's gap with release 2.0's.
+     - the floorplan check (pin regions, gaps); global-route congestion at
+       the west edge
+     - passes (floorplan check); no overflow at the west edge at global route
+   * - A4
+     - At 60.1% the compact outline breaks the 52% starting utilization, and
+       a floorplan check that holds 52% fails.
+     - moderate
+     - The 60% starting utilization (59% to 61%) is a changed requirement of
+       the compact outline, stated in the specification, the interface
+       document and the README. The floorplan check holds 60% for it and 52%
+       for the other releases.
+     - the floorplan check; the specification's section Compact outline
+     - passes: 60.06% (floorplan check, run ``c_a``)
+   * - A5
+     - ``rst_ring_n`` lost its port buffer in run ``c_a``. The timing-driven
+       placer had put a buffer between the pin and the synchronizer's first
+       stage, so the port buffering added none. After the first stage moved
+       next to its pin, the repair removed that buffer, and the pin drove the
+       flop directly, which sign-off's electrical check fails.
+     - serious
+     - Placement removes any buffer between a pin that ``cells_at_pins`` names
+       and its moved cell, so that the port buffering puts one at the pin.
+     - sign-off ``electrical`` (port buffers); the placement log's removal
+       lines
+     - open
+   * - A6
+     - The hand-off SDC files sourced the sign-off machine's helper and read
+       ``CORE_PERIOD_PS`` from the environment, so a plain timer session with
+       the hand-off set alone stopped at the first line.
+     - serious
+     - Each mode's SDC is written by the static timer from the finished
+       layout with every value resolved, and ``make handoff-check`` times it
+       in a plain session against sign-off's worst slacks. Every release's
+       sign-off target runs it, and the integration notes and release notes
+       say that the sets of releases 1.1 and 2.0 change.
+     - ``make handoff-check`` on each release's run
+     - open
+   * - A7
+     - CI ran no step of the compact outline, though the plan said that it
+       checks the floorplan and runs the early sign-off on its placement.
+     - moderate
+     - CI runs the lock and design groups, the flow through global placement,
+       the floorplan check and ``signoff run --early`` with ``RELEASE=3.0``.
+     - the CI log
+     - open
+   * - A8
+     - The spare check required every spare input on its group's tie net, so
+       the first metal-only change that uses a spare would fail the
+       floorplan check and ``make signoff``.
+     - minor
+     - A gate whose inputs are on other nets counts as used and is reported.
+       An input on no net still fails.
+     - ``tests/scripts/test_check_floorplan.py`` (a used spare passes, an
+       open input fails)
+     - passes
+   * - A9
+     - 87 groups of eight are 696 cells, about 0.87% of the cells expected at
+       the finish, or 0.76% counting the gates alone, and the check accepted
+       0.5% to 2%.
+     - minor
+     - The grid is 17.28 by 14.40 um, which gives about 106 groups, and the
+       check holds 0.8% to 1.5%.
+     - the floorplan check's spare line on the finished layout
+     - open
+   * - A10
+     - The tree builder's step that gives each macro column its own SRAM
+       clock net read the old column list, so in run ``c_a`` one net took
+       ROB0 and ROB1 in W1 with ROB2 in W2, and another LOG0 and LOG1 in E1
+       with LOG2 across the east channel.
+     - minor
+     - The columns come from the macro plan where the settings give one.
+     - the SRAM clock lines of the tree step's log; the clock report
+     - open
+   * - A11
+     - The pin mover rounded the 9.72 um shift down to 9.664 um, so the top
+       packet pin's shape ended 16 nm above the 104 um region, and its check
+       looked at pin centres only. The pin file's header hashed the whole of
+       release 2.0's DEF, so a change away from the pins failed the check.
+     - minor
+     - The shift is 9.728 um (152 M6 tracks), the check holds pin shapes, and
+       only the PINS section is hashed. Pins within 10 um of a corner keep
+       their distance from it, and the rest keep their offset from the middle
+       of their edge.
+     - ``make compact-pins-check``; the floorplan check
+     - open
+   * - A12
+     - The density script took a column's east edge from the last macro that
+       it sorted, not the widest, which put release 2.0's W2 at 42.47 to
+       63.19 um though its profile tables reach 79.72 um.
+     - minor
+     - The column's edge is the largest over its macros.
+     - the density script on release 2.0's placement
+     - open
+   * - A13
+     - The plan said that every north pin moves with the middle of the edge,
+       that buses cross W2's macros on M6 and M7, that release 2.0's centre
+       channel was 34.5 um wide, and that the E gaps are centred on the link
+       pins. Sixteen ``ring_in_data`` pins kept their place, only M6 crosses
+       the macros westward, release 2.0's centre was 38.5 um wide beside the
+       profile tables and 55.1 um above them, and the link pins are centred
+       at 148.8 um, so 50 of them face LOG0 and RET0.
+     - minor
+     - The plan is corrected, and the pin mover now moves the ring pins with
+       the middle of the edge.
+     - the plan
+     - open

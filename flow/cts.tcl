@@ -211,6 +211,16 @@ foreach {column side wrappers} $macro_columns {
         set column_of($wrapper) $column
     }
 }
+if {[info exists macro_plan]} {
+    foreach {kind column rows} $macro_plan {
+        if {$kind ne "column"} continue
+        foreach row [lsearch -all -inline -not -exact $rows gap] {
+            foreach {wrapper side} $row {
+                set column_of($wrapper) $column
+            }
+        }
+    }
+}
 foreach inst $macros {
     set iterm [$inst findITerm clk]
     regexp {(u_[a-z_0-9]+)/u_macro$} [plain_name $inst] -> wrapper

@@ -28,6 +28,27 @@ if {[info exists cells_at_pins]} {
         set y [expr {max([$core yMin], min([$core yMax] - $height, $y - $height / 2))}]
         $inst setLocation $x $y
         puts "flow: [$inst getName] moved next to pin $pin"
+
+        # Remove any buffer that the placer put between the pin and the moved cell, far from both,
+        # so that the port buffering below puts its buffer at the pin
+        set net [$bterm getNet]
+        set buffers {}
+        while {[llength $buffers] < 8} {
+            set next ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                    set next [$iterm getInst]
+                }
+            }
+            if {$next eq ""} break
+            lappend buffers $next
+            set net [[$next findITerm Y] getNet]
+        }
+        if {[llength $buffers]} {
+            set names [lmap buffer $buffers { $buffer getName }]
+            remove_buffers {*}[get_cells $names]
+            puts "flow: removed [llength $buffers] buffers between pin $pin and its cell ($names)"
+        }
     }
 }
 

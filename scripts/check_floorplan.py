@@ -22,7 +22,7 @@ ROW_HEIGHT = 0.27
 GRID = 0.001
 PLAN_TOLERANCE = 0.05  # um, macro places and channel widths against the plan
 STACK_TOLERANCE = 1.0  # um, a column's rows against the core edges, after snapping to the M4 pitch
-SPARE_SHARE = (0.005, 0.02)  # spare cells over placed cells
+SPARE_SHARE = (0.008, 0.015)  # spare cells over placed cells
 
 # Starting utilization: the compact outline's own target, and every other outline's
 BASE_UTILIZATION = 0.52
@@ -830,6 +830,7 @@ def check_spares(layout, settings, lef_dir):
             fault(f"{name} is a {cell['master']}, not the kind that its name gives")
         groups.setdefault((int(found.group(1)), int(found.group(2))), []).append((name, cell))
 
+    used = set()
     for (column, row), members in sorted(groups.items()):
         prefix = f"spare_{column}_{row}"
         net = f"{prefix}_tie"
@@ -856,13 +857,19 @@ def check_spares(layout, settings, lef_dir):
                     fault(f"{name} stands in the halo of {macro}")
                     break
 
-            # Tie the gates' inputs, and the tie cell's output, to the group's net
+            # Tie the gates' inputs, and the tie cell's output, to the group's net. A gate whose
+            # inputs a metal-only change has taken onto other nets counts as used.
             direction = "OUTPUT" if cell["master"] == tie else "INPUT"
             for pin, lef_pin in pins.get(cell["master"], {}).items():
                 if lef_pin["use"] != "SIGNAL" or lef_pin["direction"] != direction:
                     continue
-                if layout.net_of.get((name, pin)) != net:
-                    fault(f"{name} {pin} is on {layout.net_of.get((name, pin)) or 'no net'}, not {net}")
+                found = layout.net_of.get((name, pin))
+                if found == net:
+                    continue
+                if direction == "INPUT" and found:
+                    used.add(name)
+                    continue
+                fault(f"{name} {pin} is on {found or 'no net'}, not {net}")
         names = {name for name, _ in members}
         outside = [term for term in layout.nets.get(net, []) if term[0] not in names]
         if outside:
@@ -880,6 +887,7 @@ def check_spares(layout, settings, lef_dir):
     print(f"  grid {pitch_x} x {pitch_y} um from the core's south-west corner, {grid_columns} x {grid_rows} points, "
           f"{len(groups)} with a group")
     print(f"  {spares} spare cells, {100 * share:.2f}% of {placed} placed cells")
+    print(f"  {len(used)} spare gates used by a change, their inputs on other nets than the tie net")
     if not groups:
         fault("the settings give spare_group, but the layout has no spare cells")
     elif not SPARE_SHARE[0] <= share <= SPARE_SHARE[1]:

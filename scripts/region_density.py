@@ -79,7 +79,7 @@ def macro_columns(macros, core):
         halo_box = (box[0] - HALO_UM, box[1], box[2] + HALO_UM, box[3])
         if columns and halo_box[0] < columns[-1]["right"] - 1e-6:
             columns[-1]["boxes"].append(box)
-            columns[-1]["right"] = halo_box[2]
+            columns[-1]["right"] = max(columns[-1]["right"], halo_box[2])
         else:
             columns.append({"left": halo_box[0], "right": halo_box[2], "boxes": [box]})
     return columns

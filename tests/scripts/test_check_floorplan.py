@@ -811,6 +811,15 @@ def test_spare_input_not_tied_fails(tmp_path):
     assert "FAIL spare_1_1_NAND2x1 B is on no net, not spare_1_1_tie" in result.stdout
 
 
+def test_spare_used_by_a_change_passes(tmp_path):
+    layout = CompactLayout()
+    layout.nets["spare_1_1_tie"].remove(("spare_1_1_NAND2x1", "B"))
+    layout.nets["logic_net"] = [("spare_1_1_NAND2x1", "B")]
+    result = check_compact(tmp_path, layout)
+    assert result.returncode == 0, result.stdout
+    assert "1 spare gates used by a change" in result.stdout
+
+
 def test_spare_tie_net_reaching_logic_fails(tmp_path):
     layout = CompactLayout()
     layout.nets["spare_1_0_tie"].append(("logic_0", "A"))
@@ -840,4 +849,4 @@ def test_spare_in_a_macro_halo_fails(tmp_path):
 def test_spare_share_off_one_percent_fails(tmp_path):
     result = check_compact(tmp_path, CompactLayout(logic_cells=0))
     failed(result, "1 spares")
-    assert "FAIL the spare cells are 27.27% of the placed cells, outside 0.5% to 2%" in result.stdout
+    assert "FAIL the spare cells are 27.27% of the placed cells, outside 0.8% to 1.5%" in result.stdout
