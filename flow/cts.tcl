@@ -444,10 +444,26 @@ proc chain_load {net master pin} {
     return ""
 }
 
-proc only_feeds_a_flop {flop} {
-    set net [[$flop findITerm QN] getNet]
-    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-    expr {[llength $loads] == 1 && [[[lindex $loads 0] getMTerm] getName] eq "D"}
+# A synchronizer's first stage feeds one flop's data input, through an inverter where the flop has
+# only QN. Shift connections and the chain's own scan output gate do not count.
+proc functional_loads {net gate} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI" || [$iterm getInst] eq $gate} continue
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] && ![dict exists $::heads $inst]} {
+            lappend loads {*}[functional_loads [output_net $inst] $gate]
+        } else {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc only_feeds_a_flop {flop gate} {
+    set loads [functional_loads [[$flop findITerm QN] getNet] $gate]
+    expr {[llength $loads] == 1 && [[[lindex $loads 0] getMTerm] getName] eq "D"
+        && [string match SDF* [[[[lindex $loads 0] getInst] getMaster] getName]]}
 }
 
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -484,7 +500,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
     set order [concat {*}[dict values $groups]]
     set end [expr {[llength $order] - 1}]
-    while {[only_feeds_a_flop [lindex $order $end]]} {
+    while {[only_feeds_a_flop [lindex $order $end] $gate]} {
         incr end -1
     }
     set order [concat [lreplace $order $end $end] [list [lindex $order $end]]]
