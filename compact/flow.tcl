@@ -40,3 +40,7 @@ set spare_group {
     AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R AO22x1_ASAP7_75t_R
 }
 set spare_pitch {17.28 14.40}
+
+# Repair hold at the ECO stage to 12 ps. Sign-off saw 4.3 ps less hold slack than this stage on the
+# SRAM data inputs at FF in the candidate run (+3.8 ps against +8.1 ps, into u_rob2's write data).
+set eco_hold_margin 12

@@ -192,6 +192,53 @@ mode. The clock rates in the table are those of the 800 MHz grade. The 1 GHz
 grade runs ``clk_core`` at 1 GHz and ``clk_link_out`` at 500 MHz (see
 `Full-rate bound of the 1 GHz grade`_).
 
+Outline and pin places
+----------------------
+
+The 800 MHz and 1 GHz grades (releases 1.0, 1.1 and 2.0) share one outline,
+and the compact outline (release 3.0) is the 1 GHz grade in a smaller slot.
+Every release has the same ports, on the same edges and layers, and in the
+same order along each edge. Places are in um from the die's south-west
+corner, at the pin's centre.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Releases 1.0, 1.1 and 2.0
+     - Release 3.0 (compact outline)
+   * - Die
+     - 190.08 x 282.96 um
+     - 177.12 x 263.52 um
+   * - Starting utilization
+     - 52%
+     - 60% (59% to 61%), a changed requirement of the compact outline
+   * - Packet pins (770, west edge, M6)
+     - ``pkt_res_data[0]`` at 94.992 to ``pkt_desc_fields[511]`` at 193.424,
+       inside 104 um about mid-height
+     - 85.264 to 183.696, inside 104 um about mid-height (131.76)
+   * - Link pins and ``clk_link_out`` (515, east edge, M6)
+     - ``lnk_rx_word[0]`` at 125.584 to ``lnk_tx_word[383]`` at 191.376,
+       ``clk_link_out`` at 142.096
+     - 115.856 to 181.648, ``clk_link_out`` at 132.368, inside 100 um about
+       mid-height
+   * - Ring pins, ``clk_ring``, ``rst_ring_n`` (36, north edge, M5 and M7)
+     - x 52.624 to 93.072, ``clk_ring`` at 93.072
+     - x 46.288 to 86.736, ``clk_ring`` at 86.736
+   * - Clock, reset, sync and test pins (22, south edge, M5 and M7)
+     - x 0.780 to 189.228, ``clk_core`` at 93.072
+     - x 0.780 to 176.364, ``clk_core`` at 86.736
+
+The bus bits run from south to north on the west and east edges in the order
+``pkt_res_data``, ``pkt_res_valid``, ``pkt_res_ready``, ``pkt_desc_ready``,
+``pkt_desc_valid``, ``pkt_desc_profile``, ``pkt_desc_id``,
+``pkt_desc_fields`` (west) and ``lnk_rx_word``, ``lnk_rx_valid``,
+``clk_link_out``, ``lnk_tx_valid``, ``lnk_tx_word`` (east), each bus in bit
+order. ``clk_core`` and ``clk_ring`` stand within 2 um of the middle of their
+edges (1.968 um in releases 1.0 to 2.0, 1.824 um in release 3.0). Every pin
+shape of a release is in its LEF abstract, which you must take from that
+release's own hand-off set.
+
 Clocks and phase
 ----------------
 

@@ -1116,6 +1116,99 @@ A PHY that takes up to 4,500 ns is allowed at 800 MHz but not in this grade.
 After ``rst_n`` its late answer could arrive after the drain and be taken for
 a new packet's result.
 
+Compact outline
+---------------
+
+The compact outline is the 1 GHz grade in a slot 13% smaller than the 52%
+outline, so that four blocks fit the next floorplan of the packet processor.
+It is release 3.0 (run ``release_3_0``), signed off with ``make signoff
+RELEASE=3.0`` against ``signoff/kumasi_tsq_1000_compact.toml``. The RTL,
+function, ports, macros, clocks, port budgets, round-trip bound and every
+timing, clock-tree, power and bench target are those of the 1 GHz grade
+(section Speed grade 1000). The layout is new: its own synthesis of release
+2.0's RTL, a smaller die, a restacked macro plan and spare cells. The plan and
+its derivations are in ``doc/compact.rst``.
+
+Outline of the compact slot
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slot is given, and the core follows from it with the same 2.16 um margin
+and the same 1:1.5 proportions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - 1 GHz grade (release 2.0)
+     - Compact outline (release 3.0)
+   * - Die
+     - 190.08 x 282.96 um (53,785 um2)
+     - 177.12 x 263.52 um (46,675 um2)
+   * - Core
+     - 185.76 x 278.64 um, 3,440 sites by 1,032 rows
+     - 172.80 x 259.20 um, 3,200 sites by 960 rows
+   * - Starting utilization (9,726 um2 of cells, 17,177 um2 of macros)
+     - 52.0%
+     - 60.1%
+
+The starting utilization of the compact outline is 60%, within 59% to 61%.
+This is a changed requirement of the compact outline alone: the 800 MHz and
+1 GHz grades keep 52% (section Outline). It follows from the outline's own
+synthesis and is held by the floorplan check, which holds 52% for the other
+releases.
+
+Macro columns of the compact outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A column of three 256x128 macros needs 260 um even with its end halos outside
+the core, and the core is 259.2 um tall, so no column holds three. The nine
+256x128 macros go two to a column, or side by side in a double column whose
+two macros face opposite ways. Five columns take 120.32 um of the 172.8 um
+core, which leaves 52.48 um for three channels, so E3 stands back to back
+with E2 and faces the centre. The channels are set as widths.
+
+======  ===================================  ==================  ====================
+Column  Macros, north to south               Pins face           Width with halos
+======  ===================================  ==================  ====================
+W1      ROB0, gap, ROB1                      west channel        18.72 um (at edge)
+W2      ROB2 beside ROB3, gap, PRF0, PRF1    ROB2 west, others   41.44 um
+                                             the centre
+E3      TAG, RET1, gap, CNT0, CNT1           centre              20.72 um
+E2      RET0, gap, LOG2                      east channel        20.72 um
+E1      LOG0, gap, LOG1                      east channel        18.72 um (at edge)
+======  ===================================  ==================  ====================
+
+The west channel is 15.0 um, the centre 22.48 um and the east channel 15.0 um
+between the halos. All three request-log macros face the framer in the east
+channel. The gaps of W1, E2 and E1 run from 88.16 to 175.36 um (die
+coordinates), about mid-height, W2's from 101.79 to 175.36 um and E3's from
+51.39 to 129.33 um. No standard cell is placed between stacked macros, and the
+per-tag state and field select spread from the centre into W2's and E3's gaps.
+The floorplan check holds the columns, the channel widths and the pin sides.
+
+Pins of the compact outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pins keep release 2.0's edges, layers, shapes and order along every edge.
+The packet pins stay in a 104 um region and the link pins in a 100 um region,
+each centred at mid-height, and ``clk_core`` and ``clk_ring`` are 1.824 um
+from the middle of their edges (the limit is 2 um). The pins are moved from
+release 2.0's DEF onto the smaller die by ``scripts/move_pins.py`` into
+``compact/pins.def``, and the interface document gives their places.
+
+Spare cells
+~~~~~~~~~~~
+
+The compact outline carries spare gates for metal-only changes, about 1% of
+the cells. A group is one tie cell and seven gates (INVx2, BUFx2, NAND2x1,
+NOR2x1, AOI21x1, OAI21x1, AO22x1), placed after global placement at each
+point of a 17.28 by 14.40 um grid over the core that clears every macro and
+halo. The kit has no 2-input multiplexer cell, so an AO22 with the group's
+inverter serves as one. The gates' inputs are tied low by the group's tie
+cell, their outputs are open, and they are kept out of timing repair and the
+clock tree. There is no spare flop. The 106 groups (848 cells) count in the
+utilization and the cell count. The integration notes say how to use them.
+
 Known risks
 -----------
 

@@ -62,6 +62,8 @@ def read_def(path, sizes):
             width, height = height, width
         x, y = int(found.group(2)) / dbu, int(found.group(3)) / dbu
         box = (x, y, x + width, y + height)
+        if master.startswith("FILLER"):
+            continue
         (macros if master.startswith("fakeram") else cells).append((name, master, box))
     return die, rows, cells, macros
 
