@@ -316,6 +316,7 @@ signoff-1.0:
 	$(MAKE) --no-print-directory bench-checks RELEASE=1.0 || failed="$$failed bench-checks"; \
 	$(MAKE) --no-print-directory check-exceptions RELEASE=1.0 || failed="$$failed check-exceptions"; \
 	$(MAKE) --no-print-directory handoff RUN=$(RUN) RELEASE=1.0 || failed="$$failed handoff"; \
+	$(MAKE) --no-print-directory handoff-check RUN=$(RUN) RELEASE=1.0 || failed="$$failed handoff-check"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL$$failed"; exit 1; fi; \
 	echo "signoff: PASS, sign-off command, clock and hold reports, floorplan check, own checks, bench checks, exception list and hand-off set"
 

@@ -48,16 +48,18 @@ that case, remove ``build/NAME/views/`` and run the target again.
      - Timing models at SS, TT and FF in the functional mode, each written in
        a session with one corner
      - Chip timing with the block as one cell
+   * - ``kumasi_tsq_scan_slow.lib``, ``kumasi_tsq_scan_fast.lib``
+     - Timing models at SS and FF in the scan shift mode, written in the same
+       way
+     - Chip timing of scan shift with the block as one cell
    * - ``kumasi_tsq_slow.spef``, ``kumasi_tsq_typical.spef``,
        ``kumasi_tsq_fast.spef``
      - Parasitics of the finished layout
      - Flat timing with the netlist, one file read at each corner
    * - ``kumasi_tsq_func.sdc``, ``kumasi_tsq_scan.sdc``
-     - Constraints of the functional and scan shift modes
+     - Constraints of the functional and scan shift modes, written by the
+       static timer with every value resolved
      - Chip timing in both modes
-   * - ``kumasi_tsq_common.sdc``
-     - Port drivers, loads and derates
-     - Sourced by both mode files
    * - ``MANIFEST``
      - Run name, commit, state of the working tree, and the size, SHA-256 and
        contents of each file
@@ -70,25 +72,252 @@ command extracts the layout again with its own tool. On run ``release`` that
 extraction gave 136.1 pF of wire capacitance, 7% less than the 145.8 pF of
 the hand-off files, so compare slack against sign-off with this in mind.
 
-The timing models cover the functional mode only. They are written without
-the driving cell of ``kumasi_tsq_common.sdc``, which would otherwise be
-counted into every arc from an input. You time the scan mode flat, with the
-netlist and the SPEF files.
-
-Both mode files source ``/opt/signoff/sdc.tcl``, the helper of the sign-off
-machine, which sets each port delay against the mean clock arrival at the
-registers (``at_mean_arrival``). It is not part of the set. On a machine
-without it, you must give a procedure of the same name and result before you
-read the SDC.
-
-Both mode files also take the core period in ps from the environment variable
-``CORE_PERIOD_PS`` and stop with an error when it is not set: set it to 1250
-for the 800 MHz grade and 1000 for the 1 GHz grade before you read them. The
-manifest of each set names the value of its grade.
+The timing models are written without the driving cell of the input ports,
+which would otherwise be counted into every arc from an input. The functional
+mode has a model at each of the three corners and the scan shift mode at SS
+and FF. You can also time either mode flat, with the netlist and the SPEF
+files.
 
 The DEF of the run (``final/kumasi_tsq.def``) is not part of the set and
 stays in the run folder. The manifest names the commit of the checkout that
 wrote the set, which may be later than the commit that built the layout.
+
+Constraints of the set
+~~~~~~~~~~~~~~~~~~~~~~
+
+The SDC files of the set are not copies of ``constraints/``. The project's
+constraints take the core period from the environment variable
+``CORE_PERIOD_PS`` and count most port delays from the mean clock arrival at
+the registers, through a helper of the sign-off machine. The set's files are
+written by the layout tool's timer instead, once it has read the project's
+constraints of both modes on the finished layout and its hand-off parasitics
+at SS and FF, with the trees built. Each file holds what the timer holds for
+its mode: the clocks with their periods as numbers, the generated clocks,
+uncertainties, case analysis, exceptions, port delays, drivers, loads and
+derates. It sources no file and reads no variable, so you read it alone with
+``read_sdc``. The period is that of the set's grade (1,250 ps for releases
+1.0 and 1.1, 1,000 ps for release 2.0), and the manifest repeats it.
+
+Each port delay that the project counts from the mean arrival names one
+register of its clock with ``-reference_pin``, the register whose arrival,
+midway between early and late, lies nearest the mean of all the clock's
+registers at both SS and FF. The timer then counts the delay from that
+register's clock arrival at whichever corner you time, which follows the
+tree as the project's constraints do. The link ports count from
+``clk_link_out`` as before. The timer names the fast library in each
+``set_driving_cell`` when both corners are loaded, so the views step drops
+the library from those lines, and the buffer is taken from the corner being
+timed.
+
+Time the set as sign-off does:
+
+* Read the SDC before the SPEF, or read the SPEF again after it, because
+  loads set after the parasitics are otherwise timed wrongly.
+* Use on-chip variation, and turn on the recovery and removal checks and the
+  clock gating checks (in OpenSTA, ``sta_recovery_removal_checks_enabled``
+  and ``sta_gated_clock_checks_enabled``).
+* Use the kit's clock gate views without the ``when`` condition of their
+  falling ``CLK`` to ``GCLK`` arc. With ``scan_en`` held high in scan,
+  OpenSTA evaluates that condition and disables the gate's rising arc, and
+  every register behind the gate loses its clock, the reference register of
+  the scan file among them. With the views as the kit ships them, release
+  2.0 showed a worst setup slack of 8,833 ps in scan at SS instead of
+  89.9 ps. Sign-off times on views mended in the same way.
+
+Note that ``test_mode`` selects the clock ahead of its own reference
+register, so OpenSTA's search from it never ends. Leave it out of
+``report_checks -from``. The port is held by case analysis in both modes and
+has no timed path.
+
+Checking the set
+~~~~~~~~~~~~~~~~
+
+``make handoff-check RUN=NAME`` times the set alone in plain OpenSTA
+sessions, in both modes at SS, TT and FF, and compares the result with the
+sign-off run of the same layout and with the project's constraints. Give the
+release as for ``make handoff`` (``RELEASE=2.0`` for run ``release_2_0``). The
+sign-off run is taken from ``build/signoff-NAME``, or from the folder that
+``HANDOFF_SIGNOFF_DIR`` names, and its report must name the run's final DEF
+with the same SHA-256. The check runs three sessions for each mode and
+corner, two at a time with four threads each, in about ten minutes:
+
+* the set's netlist, SPEF and SDC, with the kit's Liberty files of the corner
+  (clock gates mended as above) and the SRAM views,
+* the same with the project's SDC read as sign-off reads it, with
+  ``CORE_PERIOD_PS`` set, and with each port delay counted from the register
+  that the set's SDC names,
+* the set's SDC on the parasitics that sign-off extracted.
+
+The check fails if a session is missing, stops, prints a warning or writes a
+line that cannot be read, if an SDC of the set sources a file or reads a
+variable, or if a comparison exceeds its tolerance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Comparison
+     - Tolerance (ps)
+   * - Set's SDC against the project's, worst slack, worst slack of each path
+       group, and the setup and hold slack through each of the 1,343 ports
+     - 0.01
+   * - Reference register's distance from the mean arrival of its clock,
+       beyond that of the register that the helper picks
+     - 1
+   * - Worst setup and hold slack on sign-off's SPEF against sign-off's
+     - 4
+   * - Worst setup and hold slack on the set's SPEF against sign-off's
+     - 10
+
+The first comparison is exact up to rounding, because both sessions count
+from the same registers. A port delay changed by 1 ps in the set's SDC fails
+it. The register check holds the one register that the set names for each
+clock to the mean arrival that the project's helper aims at, in each corner.
+The register may lie no more than 1 ps further from that mean than the
+register that the helper picks in the same session. The set's registers came
+at most 0.55 ps further than the helper's on releases 1.1 and 2.0, and the
+helper's own pick was up to 0.79 ps from the mean (``clk_ring`` at SS, with
+few registers).
+
+The differences to sign-off come from the registers and the extraction.
+Sign-off picks the register nearest the mean again in each corner, on its own
+extraction, and two registers at the same mean arrival can differ by 3 ps in
+their early or late arrival alone. On release 2.0, the set's SDC with
+sign-off's registers put in gave sign-off's worst slack exactly in scan at SS
+and in func at FF, where the set's own registers gave -2.8 ps and -1.0 ps.
+The tolerance of 4 ps on sign-off's SPEF covers the largest of these gaps,
+2.8 ps. The hand-off SPEF has more wire capacitance than sign-off's
+extraction, and moved the worst setup slack by up to 6.9 ps, so the
+tolerance there is 10 ps.
+
+The check writes ``build/NAME/handoff_check/handoff_check.tsv`` with the
+worst slack against sign-off, ``handoff_check_ports.tsv`` with each port's
+slack in both sessions, and each session's table, log and SDC as the timer
+held it under ``sessions/``. The sign-off targets of releases 1.0, 1.1 and
+2.0 run the check after the hand-off set.
+
+Both releases passed the check, each against the sign-off run of its final
+DEF, with every port and path group equal to 0.000 ps in both sessions.
+
+.. list-table:: Worst slack of the set's SDC against sign-off (ps), runs ``release_2_0`` and ``release_1_1``
+   :header-rows: 1
+
+   * - Release
+     - Mode
+     - Corner
+     - Setup, sign-off
+     - Setup, set's SPEF
+     - Setup, sign-off's SPEF
+     - Hold, sign-off
+     - Hold, set's SPEF
+     - Hold, sign-off's SPEF
+   * - 2.0
+     - func
+     - SS
+     - 54.1
+     - 47.9
+     - 54.1
+     - 25.5
+     - 26.1
+     - 25.5
+   * - 2.0
+     - func
+     - TT
+     - 183.2
+     - 186.5
+     - 183.7
+     - 14.6
+     - 15.1
+     - 14.6
+   * - 2.0
+     - func
+     - FF
+     - 237.2
+     - 239.1
+     - 236.2
+     - 8.7
+     - 9.1
+     - 8.0
+   * - 2.0
+     - scan
+     - SS
+     - 89.7
+     - 89.9
+     - 86.9
+     - 25.5
+     - 26.1
+     - 25.5
+   * - 2.0
+     - scan
+     - TT
+     - 184.7
+     - 187.9
+     - 184.6
+     - 14.6
+     - 15.1
+     - 14.6
+   * - 2.0
+     - scan
+     - FF
+     - 236.8
+     - 240.5
+     - 237.2
+     - 6.9
+     - 7.9
+     - 7.5
+   * - 1.1
+     - func
+     - SS
+     - 63.5
+     - 58.3
+     - 63.5
+     - 37.3
+     - 37.4
+     - 37.3
+   * - 1.1
+     - func
+     - TT
+     - 346.4
+     - 351.8
+     - 346.5
+     - 20.2
+     - 20.5
+     - 20.2
+   * - 1.1
+     - func
+     - FF
+     - 419.1
+     - 425.4
+     - 419.5
+     - 7.6
+     - 8.8
+     - 7.6
+   * - 1.1
+     - scan
+     - SS
+     - 204.2
+     - 210.2
+     - 206.4
+     - 37.3
+     - 37.4
+     - 37.3
+   * - 1.1
+     - scan
+     - TT
+     - 346.7
+     - 352.7
+     - 347.4
+     - 19.6
+     - 19.4
+     - 20.2
+   * - 1.1
+     - scan
+     - FF
+     - 419.3
+     - 426.2
+     - 420.3
+     - 7.6
+     - 8.8
+     - 7.6
 
 Clocks at the block edge
 ------------------------
@@ -367,10 +596,9 @@ What differs from the 800 MHz grade:
        ``doc/grade_1000/`` by ``make signoff RELEASE=2.0``
 
 The port budgets are the same in ps in both grades, and so are the port
-drivers, loads and the list of timing exceptions. Both mode files read the
-core period from the environment variable ``CORE_PERIOD_PS`` and stop with an
-error when it is not set, so you must set it to 1000 for this grade, or 1250
-for the 800 MHz grade, before you read the SDC of either set.
+drivers, loads and the list of timing exceptions. The SDC files of each set
+hold the core period of their grade as a number, so you must not mix the
+files of the two sets.
 
 Round-trip bound
 ~~~~~~~~~~~~~~~~

@@ -124,5 +124,6 @@ signoff-1.1:
 	$(MAKE) --no-print-directory extra-runs || failed="$$failed extra-runs"; \
 	$(MAKE) --no-print-directory check-exceptions || failed="$$failed check-exceptions"; \
 	$(MAKE) --no-print-directory handoff RUN=$(ECO_RUN) || failed="$$failed handoff"; \
+	$(MAKE) --no-print-directory handoff-check RUN=$(ECO_RUN) || failed="$$failed handoff-check"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL$$failed"; exit 1; fi; \
 	echo "signoff: PASS, release 1.1: base, sign-off command with the frozen table, patch record and pictures, clock and hold reports, floorplan check, own checks, bench checks, extra runs, exception list and hand-off set"

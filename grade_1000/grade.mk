@@ -55,5 +55,6 @@ signoff-2.0:
 	$(MAKE) --no-print-directory port-compare RUN=$(RUN) RELEASE=2.0 PORT_SIGNOFF_DIR=$(BUILD_DIR)/signoff-$(RUN) \
 		|| failed="$$failed port-compare"; \
 	$(MAKE) --no-print-directory handoff RUN=$(RUN) RELEASE=2.0 || failed="$$failed handoff"; \
+	$(MAKE) --no-print-directory handoff-check RUN=$(RUN) RELEASE=2.0 || failed="$$failed handoff-check"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL$$failed"; exit 1; fi; \
 	echo "signoff: PASS, release 2.0: release 1.1 rebuilt, sign-off command with the frozen table, clock and hold reports, floorplan check against release 1.1, own checks, bench checks, extra runs, exception list, port timing against sign-off and hand-off set"

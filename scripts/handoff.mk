@@ -1,6 +1,6 @@
 # Kumasi-TSQ hand-off set
 
-.PHONY: check-exceptions handoff
+.PHONY: check-exceptions handoff handoff-check
 
 # Every timing exception of both modes against the table in the integration notes
 check-exceptions:
@@ -11,8 +11,9 @@ check-exceptions:
 HANDOFF_DIR := $(RUN_DIR)/handoff
 HANDOFF_FILES := kumasi_tsq.gds kumasi_tsq.lef kumasi_tsq.v \
 	kumasi_tsq_slow.lib kumasi_tsq_typical.lib kumasi_tsq_fast.lib \
+	kumasi_tsq_scan_slow.lib kumasi_tsq_scan_fast.lib \
 	kumasi_tsq_slow.spef kumasi_tsq_typical.spef kumasi_tsq_fast.spef \
-	kumasi_tsq_func.sdc kumasi_tsq_scan.sdc kumasi_tsq_common.sdc
+	kumasi_tsq_func.sdc kumasi_tsq_scan.sdc
 
 handoff_from.kumasi_tsq.gds := $(FINAL_DIR)
 handoff_from.kumasi_tsq.v := $(FINAL_DIR)
@@ -24,12 +25,13 @@ handoff_about.kumasi_tsq.v := routed netlist without fill and tap cells
 handoff_about.kumasi_tsq_slow.lib := Liberty timing model at SS in the functional mode
 handoff_about.kumasi_tsq_typical.lib := Liberty timing model at TT in the functional mode
 handoff_about.kumasi_tsq_fast.lib := Liberty timing model at FF in the functional mode
+handoff_about.kumasi_tsq_scan_slow.lib := Liberty timing model at SS in the scan shift mode
+handoff_about.kumasi_tsq_scan_fast.lib := Liberty timing model at FF in the scan shift mode
 handoff_about.kumasi_tsq_slow.spef := parasitics of the finished layout for SS
 handoff_about.kumasi_tsq_typical.spef := parasitics of the finished layout for TT, the same extraction as SS
 handoff_about.kumasi_tsq_fast.spef := parasitics of the finished layout for FF, the same extraction as SS
-handoff_about.kumasi_tsq_func.sdc := constraints of the functional mode
-handoff_about.kumasi_tsq_scan.sdc := constraints of the scan shift mode
-handoff_about.kumasi_tsq_common.sdc := port drivers, loads and derates that both modes source
+handoff_about.kumasi_tsq_func.sdc := constraints of the functional mode, every value resolved
+handoff_about.kumasi_tsq_scan.sdc := constraints of the scan shift mode, every value resolved
 
 # A run without a finished layout would otherwise start the whole flow to make its views
 ifneq ($(filter handoff,$(MAKECMDGOALS)),)
@@ -38,15 +40,14 @@ $(error handoff: no finished layout $(LAYOUT_DIR)/finish.odb, name a finished ru
 endif
 endif
 
-# Copy the set of one run into its own folder, with a manifest. Every file must exist, and each
-# one written from the layout must be newer than it, or nothing is copied. The SDC copies keep
-# the dates of the constraints, so their age says nothing.
+# Copy the set of one run into its own folder, with a manifest. Every file must exist and be
+# newer than the finished layout, or nothing is copied.
 handoff: handoff-views
 	@echo "handoff: run $(RUN), layout $(LAYOUT_DIR)/finish.odb"
 	@faults=0; \
 	$(foreach name,$(HANDOFF_FILES),source=$(handoff_from.$(name))/$(name); \
 		if [ ! -f $$source ]; then echo "handoff: FAIL, missing $$source"; faults=$$((faults + 1)); \
-		elif $(if $(filter %.sdc,$(name)),false,[ $$source -ot $(LAYOUT_DIR)/finish.odb ]); then \
+		elif [ $$source -ot $(LAYOUT_DIR)/finish.odb ]; then \
 			echo "handoff: FAIL, $$source is older than the finished layout"; faults=$$((faults + 1)); \
 		else echo "handoff: found $$source"; fi;) \
 	if [ $$faults -ne 0 ]; then echo "handoff: FAIL, $$faults of $(words $(HANDOFF_FILES)) files missing or stale"; exit 1; fi
@@ -64,10 +65,8 @@ handoff: handoff-views
 		if [ -z "$$changes" ]; then echo "working tree: clean"; \
 		else echo "working tree: not clean, $$(echo "$$changes" | wc -l) paths changed or untracked"; \
 			echo "$$changes" | sed 's/^/    /'; fi; \
-		echo "note: the SDC files source /opt/signoff/sdc.tcl, the helper of the sign-off machine that"; \
-		echo "    sets port delays at the mean clock arrival. It is not part of this set."; \
-		echo "note: the SDC files take the core period in ps from the environment variable CORE_PERIOD_PS,"; \
-		echo "    $(CORE_PERIOD_PS) for this grade, and stop without it."; \
+		echo "note: the SDC files were written by the static timer from the finished layout, with a core"; \
+		echo "    period of $(CORE_PERIOD_PS) ps. They source no file and read no variable."; \
 		echo ""; \
 		printf '%-24s %11s  %-64s  %s\n' file bytes sha256 contents; \
 		$(foreach name,$(HANDOFF_FILES),printf '%-24s %11s  %-64s  %s\n' $(name) \
@@ -76,3 +75,12 @@ handoff: handoff-views
 	} > $(HANDOFF_DIR)/MANIFEST
 	@cat $(HANDOFF_DIR)/MANIFEST
 	@echo "handoff: PASS, $(words $(HANDOFF_FILES)) files in $(HANDOFF_DIR)"
+
+# Time the set alone in OpenSTA, each mode at each corner, against the sign-off run of the same
+# layout and against the project's constraints. HANDOFF_SIGNOFF_DIR names that run.
+HANDOFF_SIGNOFF_DIR ?= $(BUILD_DIR)/signoff-$(RUN)
+HANDOFF_CHECK_DIR = $(RUN_DIR)/handoff_check
+
+handoff-check: scripts/handoff_check.py scripts/handoff_check.tcl
+	python3 scripts/handoff_check.py --handoff-dir $(HANDOFF_DIR) --signoff-dir $(HANDOFF_SIGNOFF_DIR) \
+		--def $(FINAL_DIR)/kumasi_tsq.def --core-period $(CORE_PERIOD_PS) --out-dir $(HANDOFF_CHECK_DIR)
