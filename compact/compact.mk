@@ -56,5 +56,6 @@ signoff-3.0:
 	$(MAKE) --no-print-directory port-compare RUN=$(RUN) RELEASE=3.0 PORT_SIGNOFF_DIR=$(BUILD_DIR)/signoff-$(RUN) \
 		|| failed="$$failed port-compare"; \
 	$(MAKE) --no-print-directory handoff RUN=$(RUN) RELEASE=3.0 || failed="$$failed handoff"; \
+	$(MAKE) --no-print-directory handoff-check RUN=$(RUN) RELEASE=3.0 || failed="$$failed handoff-check"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL$$failed"; exit 1; fi; \
-	echo "signoff: PASS, release 3.0: releases 1.1 and 2.0 rebuilt, compact pins against release 2.0, sign-off command with the frozen table, clock and hold reports, floorplan check, own checks, bench checks, exception list, port timing against sign-off and hand-off set"
+	echo "signoff: PASS, release 3.0: releases 1.1 and 2.0 rebuilt, compact pins against release 2.0, sign-off command with the frozen table, clock and hold reports, floorplan check, own checks, bench checks, exception list, port timing against sign-off, hand-off set and its check"

@@ -636,3 +636,84 @@ The PHY must answer every request within ``DRAIN_LIMIT`` ticks, at most
 4,080 ns in this grade. A PHY that takes up to 4,500 ns is allowed at 800 MHz
 but not here, because after ``rst_n`` its late answer could arrive after the
 drain of 4,096 ns and be taken for a new packet's result.
+
+Compact outline
+---------------
+
+The compact outline (release 3.0, run ``release_3_0``) is the 1 GHz grade in
+the slot of the next floorplan of the packet processor, 177.12 by 263.52 um,
+13% smaller than the 52% outline. Its function, ports, clocks, port budgets,
+round-trip bound, timing exceptions and SDC are those of release 2.0, and its
+RTL is release 2.0's with no change. Its layout is new, so take its views as a
+whole from the set of run ``release_3_0`` (``make handoff RUN=release_3_0
+RELEASE=3.0``, also written by ``make signoff RELEASE=3.0``), and do not mix
+them with release 2.0's.
+
+Slot and pins
+~~~~~~~~~~~~~
+
+The die is 177.12 by 263.52 um, with the core 2.16 um inside it on every side.
+The pins keep release 2.0's edges, layers and shapes and their order along
+every edge, so a neighbour that routes to release 2.0's pin order routes to
+this block the same way. Only their places move with the smaller die: the
+west and east pins down by 9.728 um, so that they stay centred at mid-height
+(131.76 um), the north and south pins 6.336 um towards the west, so that
+``clk_core`` and ``clk_ring`` stay 1.824 um from the middle of their edges,
+and the scan pins at the south corners with their corner. The interface
+document (section Outline and pin places) gives the first and last pin of
+each edge, and the LEF of the set gives every shape.
+
+What differs from release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.0
+     - Release 3.0
+   * - Die
+     - 190.08 x 282.96 um
+     - 177.12 x 263.52 um
+   * - Starting utilization
+     - 52%
+     - 60%, a changed requirement of the compact outline
+   * - Macro columns
+     - four, with channels of 21.6, 38.5 and 30.2 um
+     - five, with channels of 15.0, 22.48 and 15.0 um
+   * - Clock trunks from ``clk_core`` and ``clk_ring``
+     - two buffer stages
+     - one buffer stage
+   * - Spare cells
+     - none
+     - 106 groups of eight cells
+   * - Hand-off set
+     - run ``release_2_0``
+     - run ``release_3_0``
+   * - Port timing tables
+     - ``doc/grade_1000/``
+     - ``doc/compact/``
+
+Using the spare cells
+~~~~~~~~~~~~~~~~~~~~~
+
+The spare gates serve a later change that touches metal only. Each group is
+named ``spare_<column>_<row>_<kind>`` after its place on a grid of 17.28 by
+14.40 um from the core's south-west corner, and holds a tie cell
+(``spare_<column>_<row>_TIELOx1``) and one each of INVx2, BUFx2, NAND2x1,
+NOR2x1, AOI21x1, OAI21x1 and AO22x1. The group's inputs are on the net
+``spare_<column>_<row>_tie``, and its outputs are open. ``spares.rpt`` in the
+layout folder lists every group's place. To use a gate:
+
+1. Choose the group nearest the logic that you change, and take its gates'
+   inputs off the tie net and onto the new drivers.
+2. Connect the gate's output to its new loads, and leave the tie cell on the
+   gates that stay spare.
+3. Route the touched nets again on the finished database (incremental
+   global routing, the touched nets' wires destroyed, detailed routing), and
+   run sign-off and the floorplan check, which counts the gates now in use.
+
+The gates and the tie nets are marked dont_touch, so a timing repair leaves
+them alone. Clear the mark on the cells that you use. There is no spare flop.
+An AO22 with the group's inverter on its select serves as a 2-input
+multiplexer, because the kit has none.
