@@ -32,3 +32,8 @@ g_base,2026-12-21,gds,46.6,0.0,8.3,0,0,11728.4,1 GHz grade baseline: release 1.1
 g2,2026-12-21,gds,46.7,0.0,8.1,0,0,,pins copied from release 1.1's DEF; reset synchronizers' first stages next to their pins; reset bound +64.6 ps at global route (was +16.0)
 g3,2026-12-21,gds,46.7,0.0,8.1,0,0,,g2 with SLVT swapped back to LVT where 150 ps of setup slack (690 cells); SLVT 1.58% (was 2.46%)
 release_2_0,2026-12-21,gds,46.7,0.0,8.1,0,0,11711.1,release 2.0 (1 GHz grade); same DEF as g3; make signoff RELEASE=2.0: SIGNOFF PASS kumasi_tsq_1000 29 passed (setup +54.1 ps; hold +6.9 ps; IR 0.99/1.19%); core insertion 337.8 ps; idle 6.6%; SLVT 1.58%
+c_a,2026-12-21,global route,61.8,0.0,0.6,2,,11952,compact outline arrangement A (the plan's first): E3 TAG LOG2 gap CNT0 CNT1; first routes 39476 overflowed tracks; wire 973632 um; centre 58.9% W2 gap 60.0% E3 gap 59.8%
+c_b,2026-12-21,global route,99.2,0.0,0.2,3,,11983,compact outline arrangement B (chosen): RET1 in E3 facing the centre and LOG2 in E2 facing the east channel; first routes 35764 tracks; wire 976130 um; centre 50.3% W2 gap 58.1% E3 gap 54.8%
+c_c,2026-12-21,global route,32.3,0.0,3.6,4,,11943,compact outline arrangement C: E3 gap at mid-height beside E2's; first routes 30236 tracks; wire 974504 um; centre 50.9% W2 gap 61.8% E3 gap 60.7%
+r3a,2026-12-21,gds,37.4,0.0,8.1,3,0,11985,arrangement B after the plan's review; floorplan check failed (chain 1 ended on the reset synchronizer's first stage after the tree step's reorder) and passed after the fix; sign-off slack/electrical/clocks/frozen passed: setup +44.6 ps hold +3.8 ps; core insertion 308.0 ps
+r3b,2026-12-21,gds,37.4,0.0,12.1,3,0,,r3a with hold repaired to 12 ps at the ECO stage (198 endpoints); sign-off slack: setup +44.6 ps hold +8.8 ps

@@ -38,6 +38,26 @@ kumasi_tsq_1000,setup_slack_ns,0.054102
 kumasi_tsq_1000,synth_cells,68286
 kumasi_tsq_1000,timed_endpoints,63874
 kumasi_tsq_1000,wire_length_um,776642
+kumasi_tsq_1000_compact,bench_idle_end_ns,41800
+kumasi_tsq_1000_compact,bench_idle_start_ns,41000
+kumasi_tsq_1000_compact,bench_packets_per_kcycle,1000
+kumasi_tsq_1000_compact,bench_spread_packets_per_kcycle,1000
+kumasi_tsq_1000_compact,bench_sustained_end_ns,39920
+kumasi_tsq_1000_compact,bench_sustained_start_ns,23920
+kumasi_tsq_1000_compact,bench_turnaround_cycles,8
+kumasi_tsq_1000_compact,cell_area_um2,11829.2
+kumasi_tsq_1000_compact,core_area_um2,44789.8
+kumasi_tsq_1000_compact,die_area_um2,46674.7
+kumasi_tsq_1000_compact,excepted_endpoints,374
+kumasi_tsq_1000_compact,exceptions,12
+kumasi_tsq_1000_compact,hold_slack_ns,0.008758
+kumasi_tsq_1000_compact,max_delays_ns,1
+kumasi_tsq_1000_compact,period_ns,1
+kumasi_tsq_1000_compact,power_mw,111.948
+kumasi_tsq_1000_compact,setup_slack_ns,0.044578
+kumasi_tsq_1000_compact,synth_cells,68286
+kumasi_tsq_1000_compact,timed_endpoints,63874
+kumasi_tsq_1000_compact,wire_length_um,789507
 kumasi_tsq_1_1,bench_idle_end_ns,50305
 kumasi_tsq_1_1,bench_idle_start_ns,49305
 kumasi_tsq_1_1,bench_packets_per_kcycle,1000
