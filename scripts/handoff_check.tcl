@@ -206,8 +206,14 @@ set bare 0
 foreach line [split $text \n] {
     set name [string trim $line]
     if {$name eq "" || [string match Found* $name]} continue
-    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
-    if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        fail "$spef leaves $name without parasitics, and the netlist has no such pin"
+    }
+
+    # An open output, such as a spare gate's, is on no net at all
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ni {{} NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
         fail "$name drives a net that $spef leaves without parasitics"
     }
     incr bare

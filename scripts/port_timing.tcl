@@ -263,7 +263,7 @@ proc read_report {command} {
         fail "no clock pin in the report of [lrange $command 0 2]"
     }
     set index [lsearch -regexp $lines {(input|output) external delay}]
-    if {$index < 0 || ![regexp "^\\s*$number\\s+$number" [lindex $lines $index] -> delay]} {
+    if {$index < 0 || ![regexp "^\\s*$number\\s+$number" [lindex $lines $index] -> delay at]} {
         fail "no external delay in the report of [lrange $command 0 2]"
     }
 
@@ -284,7 +284,7 @@ proc read_report {command} {
     if {$reference eq ""} {
         fail "no reference arrival in the report of [lrange $command 0 2]"
     }
-    return [list $launch $capture $slack $uncertainty $delay $reference $time $root $credit]
+    return [list $launch $capture $slack $uncertainty $delay $reference $time $root $credit $at]
 }
 
 proc ps {seconds} {
@@ -461,10 +461,13 @@ foreach bus [lsort [dict keys $bus_ports]] {
                 set bus_parsed $parsed
             }
         }
-        lassign $bus_parsed launch capture slack uncertainty external reference time root
+        lassign $bus_parsed launch capture slack uncertainty external reference time root credit at
         if {$direction eq "input"} {
+            # Take the reference arrival from the external delay's own line. The report prints the
+            # reference register's clock path from 0 even where the launching edge is a later one,
+            # as on a path from the core clock into a divided clock.
             set clock [dict get $bus_least clock]
-            set offset [expr {$time - $launch}]
+            set offset [expr {$at - $external - $launch}]
         } else {
             set clock [dict get $bus_least target_clock]
             set external [expr {0.0 - $external}]
