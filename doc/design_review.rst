@@ -512,7 +512,7 @@ that fails without its fix. The status column gives the latest run of each check
        and its moved cell, so that the port buffering puts one at the pin.
      - sign-off ``electrical`` (port buffers); the placement log's removal
        lines
-     - open
+     - passes: every reset pin has its port buffer and sign-off ``electrical`` passes in run ``release_3_0``; no run after the fix had a buffer to remove, so the removal itself has not run on a layout
    * - A6
      - The hand-off SDC files sourced the sign-off machine's helper and read
        ``CORE_PERIOD_PS`` from the environment, so a plain timer session with
@@ -524,7 +524,7 @@ that fails without its fix. The status column gives the latest run of each check
        sign-off target runs it, and the integration notes and release notes
        say that the sets of releases 1.1 and 2.0 change.
      - ``make handoff-check`` on each release's run
-     - open
+     - passes: ``make handoff-check`` on runs ``release_1_1``, ``release_2_0`` and ``release_3_0``, and it failed on a set with one output delay moved by 1 ps
    * - A7
      - CI ran no step of the compact outline, though the plan said that it
        checks the floorplan and runs the early sign-off on its placement.
@@ -532,7 +532,7 @@ that fails without its fix. The status column gives the latest run of each check
      - CI runs the lock and design groups, the flow through global placement,
        the floorplan check and ``signoff run --early`` with ``RELEASE=3.0``.
      - the CI log
-     - open
+     - passes: the compact steps in the CI log of a clean clone
    * - A8
      - The spare check required every spare input on its group's tie net, so
        the first metal-only change that uses a spare would fail the
@@ -542,7 +542,7 @@ that fails without its fix. The status column gives the latest run of each check
        An input on no net still fails.
      - ``tests/scripts/test_check_floorplan.py`` (a used spare passes, an
        open input fails)
-     - passes
+     - passes (``make own-test``)
    * - A9
      - 87 groups of eight are 696 cells, about 0.87% of the cells expected at
        the finish, or 0.76% counting the gates alone, and the check accepted
@@ -551,7 +551,7 @@ that fails without its fix. The status column gives the latest run of each check
      - The grid is 17.28 by 14.40 um, which gives about 106 groups, and the
        check holds 0.8% to 1.5%.
      - the floorplan check's spare line on the finished layout
-     - open
+     - passes: 848 spare cells, 1.06% of 80,227 (floorplan check, run ``release_3_0``)
    * - A10
      - The tree builder's step that gives each macro column its own SRAM
        clock net read the old column list, so in run ``c_a`` one net took
@@ -560,7 +560,7 @@ that fails without its fix. The status column gives the latest run of each check
      - minor
      - The columns come from the macro plan where the settings give one.
      - the SRAM clock lines of the tree step's log; the clock report
-     - open
+     - passes: one SRAM clock net for each column and root net in run ``release_3_0``, and ``make clock-report`` passes
    * - A11
      - The pin mover rounded the 9.72 um shift down to 9.664 um, so the top
        packet pin's shape ended 16 nm above the 104 um region, and its check
@@ -572,7 +572,7 @@ that fails without its fix. The status column gives the latest run of each check
        their distance from it, and the rest keep their offset from the middle
        of their edge.
      - ``make compact-pins-check``; the floorplan check
-     - open
+     - passes: ``make compact-pins-check`` and the floorplan check in run ``release_3_0``
    * - A12
      - The density script took a column's east edge from the last macro that
        it sorted, not the widest, which put release 2.0's W2 at 42.47 to
@@ -580,7 +580,7 @@ that fails without its fix. The status column gives the latest run of each check
      - minor
      - The column's edge is the largest over its macros.
      - the density script on release 2.0's placement
-     - open
+     - passes: release 2.0's W2 now reads 42.47 to 79.72 um
    * - A13
      - The plan said that every north pin moves with the middle of the edge,
        that buses cross W2's macros on M6 and M7, that release 2.0's centre
@@ -593,4 +593,4 @@ that fails without its fix. The status column gives the latest run of each check
      - The plan is corrected, and the pin mover now moves the ring pins with
        the middle of the edge.
      - the plan
-     - open
+     - corrected in the plan

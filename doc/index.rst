@@ -18,4 +18,7 @@ channel of a packet processor, implemented in ASAP7.
    grade_1000
    grade_1000/link_timing
    grade_1000/edge_timing
+   compact
+   compact/link_timing
+   compact/edge_timing
    release

@@ -1,10 +1,142 @@
 Kumasi-TSQ releases
 ===================
 
-Each release is named by the commit that builds it. Release 2.0 is the
-first release of the 1 GHz grade. Release 1.1 is the current release of the
-800 MHz grade, and releases 1.0 and 1.1 can still be built from the same
-checkout.
+Each release is named by the commit that builds it. Release 3.0 is the
+1 GHz grade in the compact outline. Release 2.0 is the first release of the
+1 GHz grade. Release 1.1 is the current release of the 800 MHz grade, and
+releases 1.0, 1.1 and 2.0 can still be built from the same checkout.
+
+Release 3.0
+-----------
+
+Release 3.0 is commit c865051, run ``release_3_0``. Later commits change only
+documents and run records. It is the 1 GHz grade laid out afresh in the
+compact slot of 177.12 by 263.52 um, 13% smaller than the 52% outline. It has
+release 2.0's RTL and testbench with no change, and the same function,
+ports, macros, clocks, port budgets and targets. Its pins keep release 2.0's
+edges, layers, shapes and order. Its own synthesis of release 2.0's sources
+gives the same netlist as release 2.0's (68,286 cells, 9,725.7 um2), and the
+layout settings of ``compact/flow.tcl`` change these:
+
+* The core is 3,200 sites by 960 rows (172.80 by 259.20 um), a starting
+  utilization of 60.06%. The 60% starting utilization is a changed
+  requirement of the compact outline, and the other releases keep 52%.
+* The pins are release 2.0's, moved onto the smaller die by
+  ``scripts/move_pins.py`` (``compact/pins.def``).
+* Five macro columns stand where release 2.0 has four. The reorder buffer
+  takes a double column, E3 stands back to back with E2 and faces the centre,
+  and the channels are 15.0, 22.48 and 15.0 um. The arrangement (B) was
+  chosen from three taken to global route.
+* 106 groups of spare gates, 848 cells, stand on a 17.28 by 14.40 um grid.
+* Hold is repaired to 12 ps at the ECO stage, where release 2.0 repairs to
+  8 ps.
+
+Two changes of the shared flow came with it, and neither changes releases
+1.0, 1.1 or 2.0: the macro stage places macros by an explicit plan where the
+settings give one, and the tree step's scan reorder now keeps a
+synchronizer's first stage off the end of a chain, which the compact layout
+had hit. The hand-off sets of every release now carry constraints that stand
+alone (below). The plan, its budgets and their review are in the compact
+outline's plan page and the design review (rows A1 to A13). The runs are
+recorded in ``runs/compact.rst``.
+
+Verdict of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+In the working tree, ``make signoff RELEASE=3.0 SIGNOFF_FLAGS=--record``
+rebuilt releases 1.0, 1.1 and 2.0 with the flow's new scripts, with their
+DEFs byte for byte as before (5216e38f, ccf8695a, d8de63c2), laid out run
+``release_3_0`` (DEF c1762c41) and ended with ``SIGNOFF PASS
+kumasi_tsq_1000_compact: 29 passed`` (not applicable: antenna, rebuilt,
+levels, faults, and record in the recording run). The frozen check held the
+ports and the order of every pin against release 2.0's DEF. The compact pin
+check, the clock and hold reports, the floorplan check, the own checks, the
+bench checks and the exception list passed on the same layout. Three of the
+project's own checks failed there on faults of their own, found by this
+layout and fixed in commit c865051:
+
+* The port timing windows gave the scan inputs in the functional mode a
+  margin of -2,720 ps, and the port comparison 16 pins 3,000 ps from
+  sign-off's slack. A scan chain of this layout starts on a flop of the
+  packet clock, so the path with the least slack launches on the core clock's
+  edge at 3,000 ps, and the timer prints the reference register's clock path
+  from 0. The windows now take the reference arrival from the external
+  delay's own line. Release 2.0's window pages come out unchanged.
+* The hand-off check refused every timing session on a warning about the
+  spare gates' open outputs, which are on no net. It now takes such an output
+  as a driver without a net.
+
+After the fix, on the same layout, the port timing (74 windows within their
+limits), the port comparison (8,370 pins within 1 ps of sign-off's slack)
+and the hand-off check passed.
+
+A clean clone, beside the lock folder and with an empty build folder and
+``HOME``, built releases 1.0, 1.1, 2.0 and 3.0 at commit 16744c2, whose build
+inputs are those of c865051, with the same four DEFs. Fast-forwarded to
+commit de105bc, which adds the recorded figures, ``make signoff RELEASE=3.0``
+there ended with ``SIGNOFF PASS kumasi_tsq_1000_compact: 30 passed`` (lock
+and record included, the record 22 of 22), and the compact pin check, the
+clock and hold reports, the floorplan check, the own checks, the bench checks
+and the exception list passed. It was stopped at the port timing, the clone
+was fast-forwarded to c865051, and the port timing, the port comparison, the
+hand-off set and its check were run there on the same layout (section Clean
+clone in ``runs/compact.rst``).
+
+==================================  ==============================  ==============================
+Figure                              Release 2.0                     Release 3.0
+==================================  ==============================  ==============================
+Die                                 190.08 x 282.96 um              177.12 x 263.52 um
+Starting / final utilization        51.98% / 56.2%                  60.06% / 65.1%
+Setup WNS at SS, both modes         +54.1 ps                        +44.6 ps
+Hold WNS at FF, both modes          +6.9 ps                         +8.8 ps
+Hold cells                          2,770                           3,065
+Core tree insertion at SS           337.8 ps                        308.0 ps
+Skew in a domain / at a crossing    24.9 ps / 25.8 ps               26.4 ps / 23.0 ps
+Static IR drop, VDD / VSS           0.99% / 1.19%                   1.09% / 1.01%
+Power (sign-off workload)           111.46 mW                       111.95 mW
+Idle standard-cell power            6.6%                            6.4%
+SLVT cells                          1.58%                           1.44%
+Synthesized / placed cells          68,286 / 78,988                 68,286 / 80,227 (848 spares)
+Wire length                         776,642 um                      789,507 um
+==================================  ==============================  ==============================
+
+The worst setup path of release 3.0 is the counters' read-modify-write
+(``u_counters/rmw_data[1][1]`` to the write data of ``u_counter1``), as in
+release 2.0. The worst hold path is a scan shift connection
+(``u_chainer/chain_word[300]`` to the scan input of
+``u_builder/first_table[3]``) at FF, in both modes. The core tree's
+insertion is 29.8 ps less than release 2.0's, because the clock trunks from
+the nearer pins have one buffer stage instead of two.
+
+Hand-off sets that stand alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SDC files of each hand-off set are now written by the static timer from
+the finished layout, one for each mode with every value resolved, and no
+longer source the sign-off machine's helper or read ``CORE_PERIOD_PS``.
+``kumasi_tsq_common.sdc`` is folded into them and leaves the set, and the set
+gains Liberty models of the scan mode at SS and FF. ``make handoff-check``
+times each written SDC in plain OpenSTA sessions and compares it with
+sign-off, and every release's ``make signoff`` runs it. The sets of releases
+1.1 and 2.0 therefore change, while their layouts do not: their views were
+written again from the same finished layouts, and the check passed on both.
+
+Known limitations of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Everything that release 2.0 leaves open stays open: the round-trip bound
+  (full rate up to 480 ns, 832 per 1,000 at 600 ns), the times in ticks,
+  typical-only SRAM views, the sampled DRC windows, the RTL check's random
+  compare points and the surviving mutants.
+* The hand-off check holds the written SDC's worst slacks within 4 ps of
+  sign-off's on sign-off's own parasitics and 10 ps on the set's parasitics,
+  which come from the layout tool's extraction.
+* The removal of a buffer between a reset pin and its moved synchronizer
+  stage (review row A5) is in the flow, but no run after it needed it, so it
+  has not run on a layout.
+* There is no spare flop, and the spare gates use no SLVT or LVT cell.
+* The link pins fill the upper part of their region, so about 50 of them
+  face LOG0 and RET0 and reach the east channel over them on M6.
 
 Release 2.0
 -----------

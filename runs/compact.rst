@@ -129,3 +129,100 @@ clock trunks now have one buffer stage.
 The ECO stage had seen that hold path at +8.1 ps, 4.3 ps more than
 sign-off. The compact settings therefore repair hold at the ECO stage to
 12 ps instead of 8 ps.
+
+Release run release_3_0
+-----------------------
+
+Run ``release_3_0`` is built by ``make signoff RELEASE=3.0`` from the settings
+of ``r3b``, and its DEF is ``r3b``'s byte for byte (c1762c41). The same
+command first rebuilt releases 1.0, 1.1 and 2.0 with the changed flow scripts,
+and their DEFs came out as before (5216e38f, ccf8695a, d8de63c2). The sign-off
+run with ``SIGNOFF_FLAGS=--record`` ended::
+
+    PASS  frozen       2 of 2 items passed, 346 s
+    PASS  slack        36 of 36 items passed, 413 s
+    PASS  drc          3 of 3 items passed, 1384 s
+    PASS  ir           2 of 2 items passed, 1595 s
+    PASS  clocks       19 of 19 items passed, 1717 s
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS kumasi_tsq_1000_compact: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with these worst paths::
+
+    setup/func/SS  0.044578 ns  u_counters/rmw_data[1][1]$_DFFE_PP_/QN to u_counters/u_counter1/u_macro/wd_in[62]
+    hold/func/FF   0.008758 ns  u_chainer/chain_word[300]$_DFF_P_/QN to u_builder/first_table[3]$_DFF_P_/SI
+    drop/VDD       1.0854 %     drop/VSS 1.0106 %
+
+.. image:: layout_release_3_0.png
+   :width: 300
+   :alt: Layout of run release_3_0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``r3a`` (first candidate)
+     - ``release_3_0``
+   * - Setup WNS at SS (sign-off)
+     - +44.6 ps
+     - +44.6 ps
+   * - Hold WNS at FF (sign-off)
+     - +3.8 ps
+     - +8.8 ps
+   * - Hold cells
+     - 
+     - 3,065
+   * - Core insertion at SS
+     - 308.0 ps
+     - 308.0 ps
+   * - Density at the finish: centre / W2's gap / E3's gap
+     - 51.5% / 57.2% / 55.3%
+     - the same placement
+   * - Cell area, final utilization
+     - 11,985 um2 (the density script)
+     - 11,829 um2 (sign-off), 65.1%
+
+The own checks on the same layout: the clock report (308.0 ps core
+insertion, 306.7 ps on the divided trees, 26.4 ps of skew in a domain and
+23.0 ps at a crossing, all at SS), the hold report (3,065 hold cells, 1,087
+of them on SRAM inputs), the floorplan check (die, 60.06%, channels 15.000,
+22.480 and 15.000 um, pin order against release 2.0, 106 spare groups,
+1.06%), the SLVT share (1.44%), idle power (6.4%), scan shift through all
+eight chains and the four-state reset check passed. Not run on this layout:
+the extra bench runs of release 2.0, whose RTL and bench this release shares.
+
+The port timing, the port comparison and the hand-off check failed in that
+run on faults of their own, which this layout was the first to show. Chain 3
+of the layout starts on ``u_pkt_out/pkt_res_data[23]``, a flop of the packet
+clock, so the scan inputs' path with the least setup slack in the functional
+mode launches on the core clock's edge at 3,000 ps. The timer prints the
+reference register's clock path of that path from 0, and the windows took
+their reference arrival from there::
+
+    port timing: FAIL 1 windows miss their limit: scan_in[*] func setup needed at SS
+    port compare: FAIL 16 of 8370 pins differ from sign-off by more than 1 ps, largest -3000.000 ps (scan_in[7] func setup at FF)
+
+The windows now take the reference arrival from the external delay's own
+line. The hand-off check had refused every session on the warnings that the
+timer printed for the spare gates' open outputs, and now takes such an output
+as a driver without a net. On the same layout, after the fix (commit
+c865051)::
+
+    port timing: PASS every window of run release_3_0 within its limit
+    port compare: PASS, 8370 pins within 1 ps
+
+Release 2.0's window pages come out byte for byte the same with the fixed
+script.
+
+The hand-off check of run ``release_3_0`` after the fix (worst slack of the
+written SDC against sign-off, in ps)::
+
+    mode  corner check  sign-off hand-off SPEF     diff sign-off SPEF     diff
+    func  SS     setup    44.578        37.486   -7.092        44.578   +0.000
+    func  FF     hold      8.758        12.184   +3.426         8.758   +0.000
+    scan  SS     setup   117.149       117.101   -0.048       114.321   -2.828
+    scan  FF     hold      8.758        12.131   +3.373         8.758   +0.000
+    handoff check: PASS, both modes at SS, TT, FF: worst slack within 4 ps of sign-off on its SPEF and 10 ps on the hand-off SPEF, every port and path group within 0.01 ps of the project's SDC, and no reference register more than 1 ps further from its clock's mean arrival than the helper's own
+
+The set's parasitics are the layout tool's extraction, which puts the worst
+setup path 7.1 ps below sign-off's and the worst hold path 3.4 ps above it.
