@@ -532,7 +532,7 @@ that fails without its fix. The status column gives the latest run of each check
      - CI runs the lock and design groups, the flow through global placement,
        the floorplan check and ``signoff run --early`` with ``RELEASE=3.0``.
      - the CI log
-     - passes: the compact steps in the CI log of a clean clone
+     - passes: CI on a clean clone ran the compact outline's lock, design, exceptions, flow to placement, floorplan check and early sign-off (18 of 18 steps passed)
    * - A8
      - The spare check required every spare input on its group's tie net, so
        the first metal-only change that uses a spare would fail the

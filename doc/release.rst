@@ -79,8 +79,9 @@ and record included, the record 22 of 22), and the compact pin check, the
 clock and hold reports, the floorplan check, the own checks, the bench checks
 and the exception list passed. It was stopped at the port timing, the clone
 was fast-forwarded to c865051, and the port timing, the port comparison, the
-hand-off set and its check were run there on the same layout (section Clean
-clone in ``runs/compact.rst``).
+hand-off set and its check were run there on the same layout, and passed
+(``runs/compact.rst``). ``.ci/run`` passed on a clean clone of commit
+dfe562d, 18 of 18, in about 32 minutes beside a sign-off run.
 
 ==================================  ==============================  ==============================
 Figure                              Release 2.0                     Release 3.0

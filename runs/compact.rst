@@ -226,3 +226,23 @@ written SDC against sign-off, in ps)::
 
 The set's parasitics are the layout tool's extraction, which puts the worst
 setup path 7.1 ps below sign-off's and the worst hold path 3.4 ps above it.
+
+Clean clone
+-----------
+
+A clean clone beside the lock folder, with an empty build folder and
+``HOME``, built releases 1.0, 1.1, 2.0 and 3.0 at commit 16744c2 with the
+DEFs of the working tree (5216e38f, ccf8695a, d8de63c2, c1762c41). Moved on
+to commit de105bc, which adds the recorded figures, ``make signoff
+RELEASE=3.0`` ended::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS kumasi_tsq_1000_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+and the compact pin check, the clock and hold reports, the floorplan check,
+the own checks, the bench checks and the exception list passed. The run was
+stopped at the port timing, the clone moved on to commit c865051, and the
+port timing, the port comparison (8,370 pins within 1 ps), the hand-off set
+and its check passed on the same layout. The port timing pages that it wrote
+equal the committed ones.

@@ -37,3 +37,4 @@ c_b,2026-12-21,global route,99.2,0.0,0.2,3,,11983,compact outline arrangement B 
 c_c,2026-12-21,global route,32.3,0.0,3.6,4,,11943,compact outline arrangement C: E3 gap at mid-height beside E2's; first routes 30236 tracks; wire 974504 um; centre 50.9% W2 gap 61.8% E3 gap 60.7%
 r3a,2026-12-21,gds,37.4,0.0,8.1,3,0,11985,arrangement B after the plan's review; floorplan check failed (chain 1 ended on the reset synchronizer's first stage after the tree step's reorder) and passed after the fix; sign-off slack/electrical/clocks/frozen passed: setup +44.6 ps hold +3.8 ps; core insertion 308.0 ps
 r3b,2026-12-21,gds,37.4,0.0,12.1,3,0,,r3a with hold repaired to 12 ps at the ECO stage (198 endpoints); sign-off slack: setup +44.6 ps hold +8.8 ps
+release_3_0,2026-12-21,gds,37.4,0.0,12.1,3,0,11829.2,release 3.0 (compact outline); same DEF as r3b (c1762c41); make signoff RELEASE=3.0: SIGNOFF PASS kumasi_tsq_1000_compact 29 passed in the working tree and 30 in a clean clone (setup +44.6 ps; hold +8.8 ps; IR 1.09/1.01%); core insertion 308.0 ps; idle 6.4%; SLVT 1.44%; 848 spare cells
