@@ -83,6 +83,16 @@ hand-off set and its check were run there on the same layout, and passed
 (``runs/compact.rst``). ``.ci/run`` passed on a clean clone of commit
 dfe562d, 18 of 18, in about 32 minutes beside a sign-off run.
 
+In the same clone, at commit dfe562d, ``make signoff RELEASE=2.0`` signed off
+release 2.0 again with its unchanged DEF (``SIGNOFF PASS kumasi_tsq_1000: 30
+passed``), and its own checks, extra runs, port timing (the committed pages
+unchanged), port comparison, new hand-off set and hand-off check passed. For
+release 1.1 the new hand-off set and its check were run in the clone on its
+unchanged DEF, against the sign-off of that DEF in the working tree. The
+whole sign-off of release 1.1 was not run again this time: its DEF, its
+sign-off configuration, limits and constraints are those that last gave
+``SIGNOFF PASS kumasi_tsq_1_1: 30 passed``.
+
 ==================================  ==============================  ==============================
 Figure                              Release 2.0                     Release 3.0
 ==================================  ==============================  ==============================
