@@ -20,18 +20,23 @@ LAYOUT_DIR := $(RUN_DIR)/layout
 # the grade's own changes in grade_1000/, laid out afresh by the whole flow (grade_1000/grade.mk).
 # Release 3.0 (RELEASE=3.0, run release_3_0) is the 1 GHz grade's compact outline: release 2.0's
 # sources and synthesis settings in a smaller die with its own floorplan (compact/compact.mk).
+# Release 3.1 (RELEASE=3.1, run release_3_1) is a metal-only ECO of release 3.0's routed layout on its
+# spare cells: release 3.0's sources with the patches in compact_eco/ (compact_eco/compact_eco.mk).
 RELEASE ?= 1.1
 FLOW_GRADE_SETTINGS :=
 BASE_RUN := release
 ECO_RUN := release_1_1
 GRADE_RUN := release_2_0
 COMPACT_RUN := release_3_0
+COMPACT_ECO_RUN := release_3_1
 ECO_SRC := $(BUILD_DIR)/eco/src
 GRADE_SRC := $(BUILD_DIR)/grade_1000/src
+COMPACT_ECO_SRC := $(BUILD_DIR)/compact_eco/src
 SIGNOFF_CONFIG.1.0 := signoff/kumasi_tsq.toml
 SIGNOFF_CONFIG.1.1 := signoff/kumasi_tsq_1_1.toml
 SIGNOFF_CONFIG.2.0 := signoff/kumasi_tsq_1000.toml
 SIGNOFF_CONFIG.3.0 := signoff/kumasi_tsq_1000_compact.toml
+SIGNOFF_CONFIG.3.1 := signoff/kumasi_tsq_3_1.toml
 ifeq ($(RELEASE),1.0)
 SRC_ROOT := .
 RTL_LIST := rtl/files.f
@@ -49,8 +54,14 @@ RTL_LIST := $(GRADE_SRC)/files.f
 SYNTH_SETTINGS := tools/synth_1000.tcl
 FLOW_GRADE_SETTINGS := $(CURDIR)/compact/flow.tcl
 COMPACT_SETTINGS := grade_1000/flow.tcl compact/pins.def
+else ifeq ($(RELEASE),3.1)
+SRC_ROOT := $(COMPACT_ECO_SRC)
+RTL_LIST := $(COMPACT_ECO_SRC)/files.f
+SYNTH_SETTINGS := tools/synth_1000.tcl
+FLOW_GRADE_SETTINGS := $(CURDIR)/compact/flow.tcl
+COMPACT_SETTINGS := grade_1000/flow.tcl compact/pins.def
 else
-$(error RELEASE is 1.0, 1.1, 2.0 or 3.0, not $(RELEASE))
+$(error RELEASE is 1.0, 1.1, 2.0, 3.0 or 3.1, not $(RELEASE))
 endif
 SIGNOFF_CONFIG := $(SIGNOFF_CONFIG.$(RELEASE))
 
@@ -323,3 +334,4 @@ signoff-1.0:
 include eco/eco.mk
 include grade_1000/grade.mk
 include compact/compact.mk
+include compact_eco/compact_eco.mk
