@@ -139,8 +139,11 @@ $(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/route.odb flow/eco.tcl
 	$(call layout_stage,eco)
 	@cat $(LAYOUT_DIR)/eco_timing.rpt
 
+# The ECO run of release 3.1 writes its finished stage from the patch of release 3.0's layout
+ifneq ($(RUN),$(COMPACT_ECO_RUN))
 $(LAYOUT_DIR)/finish.odb: $(LAYOUT_DIR)/eco.odb flow/finish.tcl
 	$(call layout_stage,finish)
+endif
 
 floorplan: $(LAYOUT_DIR)/pdn.odb
 

@@ -95,9 +95,21 @@ from = ["rst_ring_n"]
 to = ["u_clocks.u_ring_sync.sync_meta"]
 reason = "asynchronous ring reset, synchronized on the ring clock"
 
-# Release 3.0's signed-off layout, which the ECO starts from: only metal and via shapes change
+# Release 3.0's signed-off layout, which the ECO starts from. The metal-only change may redraw
+# M1, V1, M2, V2, M3, V3 and M4; every layer above them keeps its wires and vias.
 [frozen]
 start = "build/release_3_0/final/kumasi_tsq.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4"]
-reason = "release 3.1 changes two register defaults by rewiring spare gates that release 3.0 placed; no cell is added, removed, moved or resized"
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "release 3.1 changes two register defaults by rewiring spare gates that release 3.0 placed; no cell is added, removed, moved or resized, and only M1 to M4 and their vias change"
+
+# Release 3.0's reset values planted in release 3.1's package, each of which the bench must catch
+[[fault]]
+patch = "tests/faults/timeout_52.patch"
+build = "make compact-eco-sources RELEASE=3.1"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/drain_limit_128.patch"
+build = "make compact-eco-sources RELEASE=3.1"
+fails = "bench"
