@@ -30,6 +30,20 @@ proc mark_box {box text} {
     gui::add_ruler $x0 $y1 $x0 $y0 "" "" 0
     gui::add_label $x0 [expr {$y1 + 0.5}] $text
 }
+# Highlight and box a cell, and widen the close-up to take it in
+proc mark_cell {name group} {
+    global xs ys marked_cells
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        error "picture: no cell $name in $::env(PICTURE_DEF)"
+    }
+    gui::highlight_inst $name $group
+    lassign [$inst getLocation] x y
+    mark_box [$inst getBBox] [lindex [split $name /] end]
+    lappend xs $x
+    lappend ys $y
+    incr marked_cells
+}
 set marked_cells 0
 set marked_nets 0
 set xs {}
@@ -39,17 +53,7 @@ gets $channel
 while {[gets $channel line] >= 0} {
     lassign [split $line ,] change name
     if {$change in {added resized "clock moved"}} {
-        set name [def_name $name]
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} {
-            error "picture: no cell $name in $::env(PICTURE_DEF)"
-        }
-        gui::highlight_inst $name [expr {$change eq "clock moved" ? 1 : 0}]
-        lassign [$inst getLocation] x y
-        mark_box [$inst getBBox] [lindex [split $name /] end]
-        lappend xs $x
-        lappend ys $y
-        incr marked_cells
+        mark_cell [def_name $name] [expr {$change eq "clock moved" ? 1 : 0}]
     } elseif {$change in {"net added" "net rerouted" "net reconnected"}} {
         set name [def_name $name]
         if {[$block findNet $name] eq "NULL"} {
@@ -60,6 +64,24 @@ while {[gets $channel line] >= 0} {
     }
 }
 close $channel
+
+# Mark the used spare gates of a spare record, where the patch rewired spares
+if {[info exists ::env(PICTURE_SPARES)]} {
+    set channel [open $::env(PICTURE_SPARES)]
+    set header [split [gets $channel] ,]
+    set instance_field [lsearch -exact $header instance]
+    set state_field [lsearch -exact $header state]
+    if {$instance_field < 0 || $state_field < 0} {
+        error "picture: $::env(PICTURE_SPARES) has no instance and state columns"
+    }
+    while {[gets $channel line] >= 0} {
+        set fields [split $line ,]
+        if {[lindex $fields $state_field] eq "used"} {
+            mark_cell [def_name [lindex $fields $instance_field]] 0
+        }
+    }
+    close $channel
+}
 if {$marked_cells == 0 && $marked_nets == 0} {
     error "picture: the patch record $::env(PATCH_RECORD) marks nothing"
 }
