@@ -179,14 +179,12 @@ final: $(FINAL_DIR)/kumasi_tsq.gds
 	ln -sfn $(RUN)/layout $(BUILD_DIR)/layout
 	ln -sfn $(RUN)/final $(BUILD_DIR)/final
 
-# Hand-off views of the finished layout: LEF, Liberty at each corner, netlist, SPEF and SDC
+# Abstract and netlist of the finished layout. The timing models and SDC of the hand-off set are
+# timed on sign-off's parasitics, so make handoff writes them once sign-off has run.
 VIEWS_DIR := $(RUN_DIR)/views
 $(VIEWS_DIR)/kumasi_tsq.lef: $(LAYOUT_DIR)/finish.odb flow/views.tcl flow/corners.tcl $(CONSTRAINTS)
 	@mkdir -p $(VIEWS_DIR)
 	$(call layout_view,abstract)
-	$(call layout_view,slow)
-	$(call layout_view,typical)
-	$(call layout_view,fast)
 
 views: $(VIEWS_DIR)/kumasi_tsq.lef
 

@@ -327,8 +327,7 @@ Target                   Result
 ``make global-route``    global routing and its repair (``route_global.odb``)
 ``make route``           detailed routing (``route.odb``, ``route.spef``)
 ``make final``           ECO, fill, DEF, netlist and GDS in ``build/final``
-``make views``           LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC in
-                         ``build/RUN/views``
+``make views``           LEF and netlist in ``build/RUN/views``
 ``make picture``         ``build/final/kumasi_tsq.png``
 ``make clock-report``    insertion delay and skew of every tree and crossing
 ``make hold-report``     hold cells by endpoint class and by the scene that needs

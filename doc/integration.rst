@@ -19,14 +19,33 @@ Hand-off views
 --------------
 
 The block is handed over as the files of one finished layout run, gathered
-in one folder with a manifest. You write the set of run ``NAME`` with
-``make handoff RUN=NAME`` once ``make final RUN=NAME`` has finished. The
-target writes any view that the run is missing from its finished layout as it
-stands, in layout sessions of four threads, and never starts a new layout.
-It then copies every file from ``build/NAME/final/`` and ``build/NAME/views/``
-into ``build/NAME/handoff/``. If a file is missing, or a file written from the
-layout is older than the layout, the target names it and copies nothing. In
-that case, remove ``build/NAME/views/`` and run the target again.
+in one folder with a manifest. The parasitics of the set are the ones that
+sign-off extracted and timed, so you write the set once the sign-off run of
+the same layout has finished. You write the set of run ``NAME`` with
+``make handoff RUN=NAME`` and check it with ``make handoff-check RUN=NAME``
+(section Checking the set). For every release but 1.1, give the release too
+(``RELEASE=2.0`` for run ``release_2_0``).
+
+The sign-off run is taken from ``build/signoff-NAME``, or from the folder
+that ``HANDOFF_SIGNOFF_DIR`` names. Before anything is written, the target
+checks that this run read its layout from the run's final DEF
+(``build/NAME/final/kumasi_tsq.def``) with the SHA-256 that the run
+recorded, and that its parasitics were extracted from that layout. The
+report of a run lists every DEF that the run read, and release 3.0's also
+lists release 2.0's DEF for its frozen table, so the DEF that the run's
+layout script read is the one that counts. If the folder, its report or one
+of its SPEF files is missing, or the run judged another layout, the target
+fails and writes nothing.
+
+The target then writes the timing models and the SDC files from the
+finished layout as it stands, in layout sessions of four threads on the
+sign-off run's parasitics, and never starts a new layout. They are written
+again whenever the sign-off run or its parasitics change. The target copies
+the files of the set from ``build/NAME/final/``, ``build/NAME/views/`` and the
+sign-off run's ``parasitics/`` into ``build/NAME/handoff/``. If a file is
+missing, or a file written from the layout is older than the layout, the
+target names it and copies nothing. In that case, remove ``build/NAME/views/``
+and run the target again.
 
 .. list-table::
    :header-rows: 1
@@ -46,7 +65,7 @@ that case, remove ``build/NAME/views/`` and run the target again.
    * - ``kumasi_tsq_slow.lib``, ``kumasi_tsq_typical.lib``,
        ``kumasi_tsq_fast.lib``
      - Timing models at SS, TT and FF in the functional mode, each written in
-       a session with one corner
+       a session with one corner on the set's SPEF
      - Chip timing with the block as one cell
    * - ``kumasi_tsq_scan_slow.lib``, ``kumasi_tsq_scan_fast.lib``
      - Timing models at SS and FF in the scan shift mode, written in the same
@@ -54,29 +73,60 @@ that case, remove ``build/NAME/views/`` and run the target again.
      - Chip timing of scan shift with the block as one cell
    * - ``kumasi_tsq_slow.spef``, ``kumasi_tsq_typical.spef``,
        ``kumasi_tsq_fast.spef``
-     - Parasitics of the finished layout
+     - Parasitics that sign-off extracted from the final DEF and timed
+       (``SS.spef``, ``TT.spef`` and ``FF.spef`` of the sign-off run)
      - Flat timing with the netlist, one file read at each corner
    * - ``kumasi_tsq_func.sdc``, ``kumasi_tsq_scan.sdc``
      - Constraints of the functional and scan shift modes, written by the
        static timer with every value resolved
      - Chip timing in both modes
    * - ``MANIFEST``
-     - Run name, commit, state of the working tree, and the size, SHA-256 and
-       contents of each file
+     - Run name, commit, state of the working tree, the sign-off run with its
+       verdict and the SHA-256 of the DEF and SPEF files that it read and
+       wrote, and the size, SHA-256 and contents of each file
      - Checking that the set is complete and unchanged
 
 The kit's extraction rules hold one RC model, so the three SPEF files are the
-same extraction, written once for each corner so that you can read one per
-corner. Via resistance is taken from the kit's wire values. The sign-off
-command extracts the layout again with its own tool. On run ``release`` that
-extraction gave 136.1 pF of wire capacitance, 7% less than the 145.8 pF of
-the hand-off files, so compare slack against sign-off with this in mind.
+same extraction, and you read one at each corner. Sign-off extracts the
+layout as it reads it back from the final DEF, with the kit's rules and the
+via resistance of the kit's wire values. The layout tool's own extraction,
+which the ECO stage writes, gives about 7% more wire capacitance on the same
+layout. It is not part of the set.
 
-The timing models are written without the driving cell of the input ports,
-which would otherwise be counted into every arc from an input. The functional
-mode has a model at each of the three corners and the scan shift mode at SS
-and FF. You can also time either mode flat, with the netlist and the SPEF
-files.
+.. list-table:: Wire capacitance of the two extractions, summed over every net
+   :header-rows: 1
+
+   * - Run
+     - Sign-off (pF)
+     - Layout tool (pF)
+   * - ``release_1_1``
+     - 136.1
+     - 145.8
+   * - ``release_2_0``
+     - 133.0
+     - 142.7
+   * - ``release_3_0``
+     - 135.8
+     - 146.3
+
+The earlier sets of releases 1.1, 2.0 and 3.0 carried the layout tool's
+extraction, and their timing models were timed on it. On that SPEF the worst
+hold slack read up to 1.2 ps above sign-off's (release 1.1 in func at FF,
+8.8 ps against 7.6 ps), so those sets were optimistic in hold. Their models
+were too, most at the ring inputs: in release 2.0's model at SS, the hold
+constraint of ``ring_in_data[0]`` at the smallest slews went from -62.4 ps to
+-42.5 ps, so the pin needs 20 ps more hold time than the earlier model said.
+Take every file from one set, and do not mix an earlier set's SPEF or models
+with a later one.
+
+The timing models are timed on the set's own SPEF, so that the block timed
+as one cell and the block timed flat rest on one extraction. They are
+written without the driving cell of the input ports, which would otherwise
+be counted into every arc from an input. The functional mode has a model at
+each of the three corners and the scan shift mode at SS and FF. You can also
+time either mode flat, with the netlist and the SPEF files. ``make views``
+writes only the abstract and the netlist, because the models need sign-off's
+parasitics.
 
 The DEF of the run (``final/kumasi_tsq.def``) is not part of the set and
 stays in the run folder. The manifest names the commit of the checkout that
@@ -90,13 +140,13 @@ constraints take the core period from the environment variable
 ``CORE_PERIOD_PS`` and count most port delays from the mean clock arrival at
 the registers, through a helper of the sign-off machine. The set's files are
 written by the layout tool's timer instead, once it has read the project's
-constraints of both modes on the finished layout and its hand-off parasitics
+constraints of both modes on the finished layout and sign-off's parasitics
 at SS and FF, with the trees built. Each file holds what the timer holds for
 its mode: the clocks with their periods as numbers, the generated clocks,
 uncertainties, case analysis, exceptions, port delays, drivers, loads and
 derates. It sources no file and reads no variable, so you read it alone with
 ``read_sdc``. The period is that of the set's grade (1,250 ps for releases
-1.0 and 1.1, 1,000 ps for release 2.0), and the manifest repeats it.
+1.0 and 1.1, 1,000 ps for releases 2.0 and 3.0), and the manifest repeats it.
 
 Each port delay that the project counts from the mean arrival names one
 register of its clock with ``-reference_pin``, the register whose arrival,
@@ -134,19 +184,25 @@ Checking the set
 
 ``make handoff-check RUN=NAME`` times the set alone in plain OpenSTA
 sessions, in both modes at SS, TT and FF, and compares the result with the
-sign-off run of the same layout and with the project's constraints. Give the
-release as for ``make handoff`` (``RELEASE=2.0`` for run ``release_2_0``). The
-sign-off run is taken from ``build/signoff-NAME``, or from the folder that
-``HANDOFF_SIGNOFF_DIR`` names, and its report must name the run's final DEF
-with the same SHA-256. The check runs three sessions for each mode and
-corner, two at a time with four threads each, in about ten minutes:
+sign-off run that the set was written from and with the project's
+constraints. Give the release and ``HANDOFF_SIGNOFF_DIR`` as for ``make
+handoff``. The check holds the sign-off run to the run's final DEF as ``make
+handoff`` does, and fails unless each SPEF file of the set is byte for byte
+the sign-off run's file. It then runs three sessions for each mode and
+corner:
 
 * the set's netlist, SPEF and SDC, with the kit's Liberty files of the corner
   (clock gates mended as above) and the SRAM views,
 * the same with the project's SDC read as sign-off reads it, with
   ``CORE_PERIOD_PS`` set, and with each port delay counted from the register
   that the set's SDC names,
-* the set's SDC on the parasitics that sign-off extracted.
+* the set's SDC on the sign-off run's own SPEF files.
+
+The first and third sessions read the same parasitics, so they give the same
+slack. The sessions run two at a time with four threads each, and
+``HANDOFF_CHECK_JOBS`` and ``HANDOFF_CHECK_THREADS`` change that. With two
+threads each, on a machine shared with layout runs, the check took 13 to 16
+minutes.
 
 The check fails if a session is missing, stops, prints a warning or writes a
 line that cannot be read, if an SDC of the set sources a file or reads a
@@ -163,10 +219,9 @@ variable, or if a comparison exceeds its tolerance:
    * - Reference register's distance from the mean arrival of its clock,
        beyond that of the register that the helper picks
      - 1
-   * - Worst setup and hold slack on sign-off's SPEF against sign-off's
+   * - Worst setup and hold slack against sign-off's, on the set's SPEF and
+       on sign-off's
      - 4
-   * - Worst setup and hold slack on the set's SPEF against sign-off's
-     - 10
 
 The first comparison is exact up to rounding, because both sessions count
 from the same registers. A port delay changed by 1 ps in the set's SDC fails
@@ -174,150 +229,217 @@ it. The register check holds the one register that the set names for each
 clock to the mean arrival that the project's helper aims at, in each corner.
 The register may lie no more than 1 ps further from that mean than the
 register that the helper picks in the same session. The set's registers came
-at most 0.55 ps further than the helper's on releases 1.1 and 2.0, and the
-helper's own pick was up to 0.79 ps from the mean (``clk_ring`` at SS, with
-few registers).
+at most 0.51 ps further than the helper's on releases 1.1, 2.0 and 3.0, and
+the helper's own pick was up to 1.08 ps from the mean (``clk_ring`` at SS in
+release 1.1, with few registers).
 
-The differences to sign-off come from the registers and the extraction.
-Sign-off picks the register nearest the mean again in each corner, on its own
-extraction, and two registers at the same mean arrival can differ by 3 ps in
-their early or late arrival alone. On release 2.0, the set's SDC with
-sign-off's registers put in gave sign-off's worst slack exactly in scan at SS
-and in func at FF, where the set's own registers gave -2.8 ps and -1.0 ps.
-The tolerance of 4 ps on sign-off's SPEF covers the largest of these gaps,
-2.8 ps. The hand-off SPEF has more wire capacitance than sign-off's
-extraction, and moved the worst setup slack by up to 6.9 ps, so the
-tolerance there is 10 ps.
+The set's parasitics are sign-off's, so the differences to sign-off come from
+the registers alone. Sign-off picks the register nearest the mean again in
+each corner, and two registers at the same mean arrival can differ by 3 ps in
+their early or late arrival alone. On release 2.0's earlier set, the set's SDC
+with sign-off's registers put in gave sign-off's worst slack exactly in scan
+at SS and in func at FF, where the set's own registers gave -2.8 ps and -1.0
+ps. The tolerance of 4 ps covers the largest of these gaps, 2.8 ps, and holds
+the set's SPEF and sign-off's alike. The layout tool's extraction, which
+earlier sets carried, moved the worst setup slack by up to 7.1 ps and would
+fail it.
 
 The check writes ``build/NAME/handoff_check/handoff_check.tsv`` with the
 worst slack against sign-off, ``handoff_check_ports.tsv`` with each port's
 slack in both sessions, and each session's table, log and SDC as the timer
-held it under ``sessions/``. The sign-off targets of releases 1.0, 1.1 and
-2.0 run the check after the hand-off set.
+held it under ``sessions/``. The sign-off targets of releases 1.0, 1.1, 2.0
+and 3.0 run the check after the hand-off set.
 
-Both releases passed the check, each against the sign-off run of its final
-DEF, with every port and path group equal to 0.000 ps in both sessions.
+Releases 1.1, 2.0 and 3.0 passed the check, each against the sign-off run of
+its final DEF, with every port and path group equal to 0.000 ps in both
+sessions. Release 1.1 was checked against a sign-off run of its DEF kept
+under another folder name (``HANDOFF_SIGNOFF_DIR=build/signoff-rec11``). The
+largest gap was 2.8 ps in setup (release 2.0, scan at SS), and hold came
+within 0.7 ps of sign-off everywhere. The set's column is the same on the
+set's SPEF and on sign-off's.
 
-.. list-table:: Worst slack of the set's SDC against sign-off (ps), runs ``release_2_0`` and ``release_1_1``
+.. list-table:: Worst slack of the set against sign-off (ps), runs ``release_3_0``, ``release_2_0`` and ``release_1_1``
    :header-rows: 1
 
    * - Release
      - Mode
      - Corner
      - Setup, sign-off
-     - Setup, set's SPEF
-     - Setup, sign-off's SPEF
+     - Setup, set
      - Hold, sign-off
-     - Hold, set's SPEF
-     - Hold, sign-off's SPEF
+     - Hold, set
+   * - 3.0
+     - func
+     - SS
+     - 44.6
+     - 44.6
+     - 32.5
+     - 32.5
+   * - 3.0
+     - func
+     - TT
+     - 205.1
+     - 205.9
+     - 20.1
+     - 20.1
+   * - 3.0
+     - func
+     - FF
+     - 255.2
+     - 255.8
+     - 8.8
+     - 8.8
+   * - 3.0
+     - scan
+     - SS
+     - 117.1
+     - 115.6
+     - 32.5
+     - 32.5
+   * - 3.0
+     - scan
+     - TT
+     - 206.7
+     - 207.5
+     - 20.1
+     - 20.1
+   * - 3.0
+     - scan
+     - FF
+     - 257.0
+     - 257.3
+     - 8.8
+     - 8.8
    * - 2.0
      - func
      - SS
      - 54.1
-     - 47.9
      - 54.1
      - 25.5
-     - 26.1
      - 25.5
    * - 2.0
      - func
      - TT
      - 183.2
-     - 186.5
-     - 183.7
+     - 183.4
      - 14.6
-     - 15.1
      - 14.6
    * - 2.0
      - func
      - FF
      - 237.2
-     - 239.1
-     - 236.2
+     - 236.1
      - 8.7
-     - 9.1
-     - 8.0
+     - 8.2
    * - 2.0
      - scan
      - SS
      - 89.7
-     - 89.9
      - 86.9
      - 25.5
-     - 26.1
      - 25.5
    * - 2.0
      - scan
      - TT
      - 184.7
-     - 187.9
      - 184.6
      - 14.6
-     - 15.1
      - 14.6
    * - 2.0
      - scan
      - FF
      - 236.8
-     - 240.5
      - 237.2
      - 6.9
-     - 7.9
      - 7.5
    * - 1.1
      - func
      - SS
      - 63.5
-     - 58.3
      - 63.5
      - 37.3
-     - 37.4
      - 37.3
    * - 1.1
      - func
      - TT
      - 346.4
-     - 351.8
      - 346.5
      - 20.2
-     - 20.5
      - 20.2
    * - 1.1
      - func
      - FF
      - 419.1
-     - 425.4
      - 419.5
      - 7.6
-     - 8.8
      - 7.6
    * - 1.1
      - scan
      - SS
      - 204.2
-     - 210.2
      - 206.4
      - 37.3
-     - 37.4
      - 37.3
    * - 1.1
      - scan
      - TT
      - 346.7
-     - 352.7
      - 347.4
      - 19.6
-     - 19.4
      - 20.2
    * - 1.1
      - scan
      - FF
      - 419.3
-     - 426.2
      - 420.3
      - 7.6
-     - 8.8
      - 7.6
+
+Hand-off without a sign-off run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A clone that holds the finished layout of a release but no sign-off run of
+it can hand the release over with ``make handoff-release RELEASE=R``. The
+target takes the release's run (``release_2_0`` for 2.0), and the sign-off
+run in ``build/signoff-RUN`` or in the folder that ``HANDOFF_SIGNOFF_DIR``
+names. If that run read the release's final DEF, it is taken as it stands.
+Otherwise the target runs sign-off's slack check alone (``signoff run CONFIG
+--only slack``). That check reads the layout back from the final DEF,
+extracts it and times both modes at SS, TT and FF, which gives the set's
+SPEF and the worst slacks that the check compares with. No smaller part of
+sign-off gives both. The target then writes the set and checks it, and stops
+at the first step that fails, a slack check that fails included.
+
+A sign-off run empties its folder first. The target therefore runs sign-off
+only into a folder that does not exist or holds a partial run (verdict
+``PARTIAL``), and refuses any other. Name a new folder with
+``HANDOFF_SIGNOFF_DIR`` to hand over a release whose folder holds a whole
+sign-off run of another layout.
+
+The slack check is not a sign-off of the release, because it leaves every
+other check out. It serves the hand-off of a layout that was signed off in
+full elsewhere.
+
+.. list-table:: Time of ``make handoff-release RELEASE=2.0`` into a new folder
+   :header-rows: 1
+
+   * - Step
+     - Time (s)
+   * - Sign-off's slack check
+     - 620
+   * - Hand-off set, with the seven layout sessions of the timing views
+     - 86
+   * - Check of the set, two sessions of two threads at a time
+     - 944
+   * - Total
+     - 1,650
+
+Sign-off chose its own threads: all cores for reading the DEF back, one
+thread for the extraction, and up to four timing sessions of one thread at
+once. The machine was shared with other layout and sign-off runs at the
+time. The set came out the same as the one written from release 2.0's whole
+sign-off run, file for file but the SPEF files, whose date line differs, and
+the check gave the same slack to the last digit.
 
 Clocks at the block edge
 ------------------------

@@ -8,8 +8,22 @@ set constraints_dir [file normalize [file join [file dirname [info script]] .. c
 set model_dir $views_dir/model
 set corner_stems {slow SS typical TT fast FF}
 
+# Sign-off's extraction of the final DEF, a file for each corner (SS.spef, TT.spef, FF.spef). The
+# timing views of the set are timed on it, so that they agree with the set's SPEF.
+proc signoff_spef {corner} {
+    global corner_stems
+    if {![info exists ::env(VIEW_SPEF_DIR)] || $::env(VIEW_SPEF_DIR) eq ""} {
+        error "VIEW_SPEF_DIR names no folder of sign-off parasitics"
+    }
+    set file $::env(VIEW_SPEF_DIR)/[dict get $corner_stems $corner].spef
+    if {![file isfile $file]} {
+        error "no parasitics in $file"
+    }
+    return $file
+}
+
 proc write_corner_model {mode corner} {
-    global lib_vts lib_groups platform macro_masters run_dir model_dir views_dir corner_stems
+    global lib_vts lib_groups platform macro_masters model_dir views_dir corner_stems
     set stem [dict get $corner_stems $corner]
     foreach vt $lib_vts {
         foreach group $lib_groups {
@@ -21,16 +35,17 @@ proc write_corner_model {mode corner} {
         read_liberty $platform/lib/NLDM/$macro.lib
     }
     set_wire_values
-    read_spef $run_dir/eco.spef
+    set spef [signoff_spef $corner]
+    read_spef $spef
     set ::clock_tree_built 1
     read_sdc $model_dir/kumasi_tsq_$mode.sdc
     set_propagated_clock [all_clocks]
 
     # Read the parasitics again, as loads set after them are otherwise timed wrongly
-    read_spef $run_dir/eco.spef
+    read_spef $spef
     set name [expr {$mode eq "func" ? "kumasi_tsq_$corner" : "kumasi_tsq_${mode}_$corner"}]
     write_timing_model -library_name $name $views_dir/$name.lib
-    puts "flow: wrote the $corner timing model of the $mode mode"
+    puts "flow: wrote the $corner timing model of the $mode mode, timed on $spef"
 }
 
 # Write one mode's constraints as the timer holds them
@@ -63,11 +78,10 @@ proc write_mode_constraints {mode} {
 read_db $run_dir/finish.odb
 
 if {$view eq "abstract"} {
-    # Write the abstract, the netlist and the parasitics
+    # Write the abstract and the netlist
     read_slow_libraries
     write_abstract_lef -bloat_occupied_layers $views_dir/kumasi_tsq.lef
     write_verilog -remove_cells [concat $fill_cells $tap_cell] $views_dir/kumasi_tsq.v
-    file copy -force $run_dir/eco.spef $views_dir/kumasi_tsq.spef
 
     # Keep copies for the timing models without the driving cells, which the models would
     # otherwise count into every arc from an input
@@ -81,9 +95,9 @@ if {$view eq "abstract"} {
     set channel [open $model_dir/kumasi_tsq_common.sdc w]
     puts -nonewline $channel [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}] "\n"]
     close $channel
-    puts "flow: wrote the abstract, netlist and parasitics to $views_dir"
+    puts "flow: wrote the abstract and netlist to $views_dir"
 } elseif {$view eq "constraints"} {
-    # Time both modes at SS and FF on the hand-off parasitics
+    # Time both modes at SS and FF on sign-off's parasitics
     set slow [corner_libraries slow]
     set fast [corner_libraries fast]
     foreach file [lsort -unique [concat $fast $slow]] {
@@ -95,7 +109,7 @@ if {$view eq "abstract"} {
         define_scene ${mode}_fast -mode $mode -liberty $fast
     }
     foreach scene {func_slow func_fast scan_slow scan_fast} {
-        read_spef -corner $scene $views_dir/kumasi_tsq_[lindex [split $scene _] 1].spef
+        read_spef -corner $scene [signoff_spef [lindex [split $scene _] 1]]
     }
 
     # Read each mode's constraints with the trees built, so that every port delay that counts from
@@ -110,7 +124,7 @@ if {$view eq "abstract"} {
         write_mode_constraints $mode
     }
 } elseif {[dict exists $corner_stems $view]} {
-    # Time one corner alone on the routed parasitics, with the trees propagated, and write its model
+    # Time one corner alone, with the trees propagated, and write its model
     write_corner_model func $view
 } elseif {[regexp {^scan_(slow|fast)$} $view -> corner]} {
     # Write the scan shift mode's model of one corner in the same way

@@ -21,8 +21,7 @@ CHECKS = ["setup", "hold"]
 SESSIONS = [("written", "handoff"), ("project", "handoff"), ("written", "signoff")]
 
 # Tolerances in ps, derived in the integration notes (section Checking the set)
-SIGNOFF_SPEF_TOLERANCE = 4.0
-HANDOFF_SPEF_TOLERANCE = 10.0
+SPEF_TOLERANCE = 4.0
 PROJECT_TOLERANCE = 0.01
 REGISTER_TOLERANCE = 1.0
 
@@ -80,6 +79,8 @@ def sha256(path):
 
 def read_figures(signoff_dir):
     """Sign-off's worst setup and hold slack of each mode and corner, in ps"""
+    if not os.path.isdir(signoff_dir):
+        raise Failure(f"there is no sign-off run {signoff_dir}")
     path = os.path.join(signoff_dir, "report.json")
     if not os.path.isfile(path):
         raise Failure(f"there is no {path}")
@@ -101,23 +102,86 @@ def read_figures(signoff_dir):
     return report, found
 
 
+def script_value(path, name):
+    """The value that one of sign-off's scripts sets ::so::NAME to"""
+    if not os.path.isfile(path):
+        raise Failure(f"there is no {path}")
+    with open(path) as handle:
+        found = re.findall(rf'^set ::so::{name} "([^"]*)"$', handle.read(), re.M)
+    if len(found) != 1:
+        raise Failure(f"{path} sets ::so::{name} {len(found)} times, not once")
+    return found[0]
+
+
+def signoff_spef(signoff_dir, corner):
+    return os.path.join(signoff_dir, "parasitics", f"{corner}.spef")
+
+
 def check_signoff(signoff_dir, def_path, report):
-    """Sign-off's run must have judged this layout, and its parasitics must be there"""
-    key = os.path.relpath(os.path.abspath(def_path), ROOT)
-    inputs = report.get("inputs") if isinstance(report, dict) else None
+    """Sign-off's layout must have been read from this DEF, and its parasitics extracted from that
+    layout. The report lists every DEF that the run read, a frozen one too, so the layout's own
+    script tells which of them is the layout."""
     if not os.path.isfile(def_path):
         raise Failure(f"there is no {def_path}")
+    key = os.path.relpath(os.path.abspath(def_path), ROOT)
+    digest = sha256(def_path)
+    inputs = report.get("inputs") if isinstance(report, dict) else None
     if not isinstance(inputs, dict) or key not in inputs:
         raise Failure(f"{signoff_dir}/report.json names no input {key}")
-    if inputs[key] != sha256(def_path):
+
+    # Match the DEF that the layout script read to an input, in this checkout or in the one that
+    # sign-off ran in
+    read = script_value(os.path.join(signoff_dir, "layout", "export.tcl"), "def")
+    layout = [name for name in inputs if os.path.realpath(os.path.join(ROOT, name)) == os.path.realpath(read)
+              or (not name.startswith("..") and read.endswith("/" + name))]
+    if layout != [key]:
+        raise Failure(f"sign-off in {signoff_dir} read its layout from {read}, not from {key}")
+    if inputs[key] != digest:
         raise Failure(f"sign-off in {signoff_dir} judged another {key} (sha256 {inputs[key][:8]}, "
-                      f"now {sha256(def_path)[:8]})")
+                      f"now {digest[:8]})")
+
+    # Trace the extraction to the database that the layout script wrote in the same run
+    script = os.path.join(signoff_dir, "parasitics", "SS.tcl")
+    here, database = script_value(script, "here"), script_value(script, "odb")
+    if database != os.path.join(os.path.dirname(here), "layout", "final.odb"):
+        raise Failure(f"{script} extracts {database}, not the layout of its own run")
     for corner in CORNERS:
-        path = os.path.join(signoff_dir, "parasitics", f"{corner}.spef")
+        path = signoff_spef(signoff_dir, corner)
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
             raise Failure(f"there is no {path}")
-    print(f"handoff check: sign-off in {signoff_dir} judged {key} (sha256 {inputs[key][:8]}), "
-          f"verdict {report.get('verdict', 'not given')}")
+    verdict = report.get("verdict", "not given")
+    print(f"handoff check: sign-off in {signoff_dir} read its layout from {key} (sha256 {digest[:8]}) and "
+          f"extracted it, verdict {verdict}")
+    return {"run": signoff_dir, "verdict": verdict, "layout": key, "sha256": digest}
+
+
+def check_parasitics(handoff_dir, signoff_dir):
+    """The set's SPEF must be sign-off's, file for file"""
+    for corner, stem in CORNERS.items():
+        ours, theirs = os.path.join(handoff_dir, f"kumasi_tsq_{stem}.spef"), signoff_spef(signoff_dir, corner)
+        if sha256(ours) != sha256(theirs):
+            raise Failure(f"{ours} is not sign-off's {theirs}")
+    print(f"handoff check: the set's SPEF files are sign-off's {', '.join(f'{corner}.spef' for corner in CORNERS)}")
+
+
+def write_record(path, signoff):
+    """Which sign-off run and parasitics the timing views are timed on. An unchanged record is left
+    as it is, so that make writes the views again only when the parasitics change."""
+    lines = [f"run: {signoff['run']}, verdict {signoff['verdict']}",
+             f"layout: {signoff['layout']}, sha256 {signoff['sha256']}"]
+    for corner in CORNERS:
+        spef = signoff_spef(signoff["run"], corner)
+        lines.append(f"parasitics: {spef}, sha256 {sha256(spef)}")
+    text = "\n".join(lines) + "\n"
+    if os.path.isfile(path):
+        with open(path) as handle:
+            if handle.read() == text:
+                print(f"handoff check: {path} unchanged")
+                return
+    with open(path + ".part", "w") as handle:
+        handle.write(text)
+    os.replace(path + ".part", path)
+    print(f"handoff check: wrote {path}")
 
 
 def run_session(environment, log, timeout, label):
@@ -280,12 +344,12 @@ def compare(tables, figures):
                 on_signoff = difference(theirs["worst"][check], figure)
                 against_signoff.append((mode, corner, check, figure, written["worst"][check], on_handoff,
                                         theirs["worst"][check], on_signoff))
-                if abs(on_handoff) > HANDOFF_SPEF_TOLERANCE:
+                if abs(on_handoff) > SPEF_TOLERANCE:
                     faults.append(f"{mode} {check} at {corner} on the hand-off SPEF is {signed(on_handoff)} ps "
-                                  f"from sign-off's {figure:.3f} ps, more than {HANDOFF_SPEF_TOLERANCE:g} ps")
-                if abs(on_signoff) > SIGNOFF_SPEF_TOLERANCE:
+                                  f"from sign-off's {figure:.3f} ps, more than {SPEF_TOLERANCE:g} ps")
+                if abs(on_signoff) > SPEF_TOLERANCE:
                     faults.append(f"{mode} {check} at {corner} on sign-off's SPEF is {signed(on_signoff)} ps "
-                                  f"from sign-off's {figure:.3f} ps, more than {SIGNOFF_SPEF_TOLERANCE:g} ps")
+                                  f"from sign-off's {figure:.3f} ps, more than {SPEF_TOLERANCE:g} ps")
 
             # Each clock's reference register against the mean arrival that the project's helper aims at,
             # as near to it as the helper's own pick in this session
@@ -372,21 +436,38 @@ def main():
     parser.add_argument("--signoff-dir", required=True)
     parser.add_argument("--def", dest="def_path")
     parser.add_argument("--core-period", type=float)
-    parser.add_argument("--out-dir", required=True)
+    parser.add_argument("--out-dir")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--compare-only", action="store_true",
                         help="compare the session tables already in OUT_DIR/sessions, and run no session")
+    parser.add_argument("--signoff-only", action="store_true",
+                        help="check only that the sign-off run judged and extracted the DEF, and run no session")
+    parser.add_argument("--record", help="with --signoff-only, the file that names the run and its parasitics")
     args = parser.parse_args()
-    if not args.compare_only and not (args.handoff_dir and args.def_path and args.core_period):
+    if args.signoff_only:
+        if not args.def_path:
+            parser.error("--def is needed with --signoff-only")
+    elif args.record:
+        parser.error("--record is taken only with --signoff-only")
+    elif not args.out_dir:
+        parser.error("--out-dir is needed unless --signoff-only is given")
+    elif not args.compare_only and not (args.handoff_dir and args.def_path and args.core_period):
         parser.error("--handoff-dir, --def and --core-period are needed unless --compare-only is given")
-    sessions_dir = os.path.abspath(os.path.join(args.out_dir, "sessions"))
     try:
         report, figures = read_figures(args.signoff_dir)
+        if args.signoff_only:
+            signoff = check_signoff(args.signoff_dir, args.def_path, report)
+            if args.record:
+                write_record(args.record, signoff)
+            print(f"handoff check: PASS, sign-off in {args.signoff_dir} can be handed over with {args.def_path}")
+            return 0
+        sessions_dir = os.path.abspath(os.path.join(args.out_dir, "sessions"))
         if not args.compare_only:
             check_set(args.handoff_dir)
             check_signoff(args.signoff_dir, args.def_path, report)
+            check_parasitics(args.handoff_dir, args.signoff_dir)
             run_sessions(args, sessions_dir)
         tables = read_sessions(sessions_dir)
         against_signoff, against_project, registers, port_lines, faults = compare(tables, figures)
@@ -398,8 +479,8 @@ def main():
     except Failure as failure:
         print(f"handoff check: FAIL {failure}")
         return 1
-    print(f"handoff check: PASS, both modes at {', '.join(CORNERS)}: worst slack within {SIGNOFF_SPEF_TOLERANCE:g} ps "
-          f"of sign-off on its SPEF and {HANDOFF_SPEF_TOLERANCE:g} ps on the hand-off SPEF, every port and path "
+    print(f"handoff check: PASS, both modes at {', '.join(CORNERS)}: worst slack within {SPEF_TOLERANCE:g} ps "
+          f"of sign-off on the set's SPEF and on sign-off's, every port and path "
           f"group within {PROJECT_TOLERANCE:g} ps of the project's SDC, and no reference register more than "
           f"{REGISTER_TOLERANCE:g} ps further from its clock's mean arrival than the helper's own")
     return 0

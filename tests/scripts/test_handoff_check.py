@@ -11,10 +11,11 @@ MODES = ["func", "scan"]
 CORNERS = ["SS", "TT", "FF"]
 SESSIONS = [("written", "handoff"), ("project", "handoff"), ("written", "signoff")]
 
-# Sign-off's worst slack by mode and corner in ps, and what the hand-off extraction takes off setup
+# Sign-off's worst slack by mode and corner in ps, and how far the sessions on the set's SPEF lie
+# from it, as another reference register can put them
 FIGURES = {("func", "SS"): (54.102, 25.497), ("func", "TT"): (183.213, 14.649), ("func", "FF"): (237.242, 8.652),
            ("scan", "SS"): (89.715, 25.497), ("scan", "TT"): (184.731, 14.649), ("scan", "FF"): (236.810, 6.859)}
-EXTRACTION = {"setup": -6.2, "hold": 0.6}
+EXTRACTION = {"setup": -2.8, "hold": 0.6}
 GROUPS = [("clk_core", "clk_core", "setup"), ("clk_pkt", "clk_core", "setup"), ("clk_ring", "clk_core", "max delay")]
 PORTS = {"pkt_res_data[0]": (412.5, 96.25), "pkt_res_data[1]": (415.0, 97.5), "lnk_tx_word[0]": (720.25, 114.5),
          "div_sync": (233.5, 69.75), "scan_out[0]": ("inf", "inf")}
@@ -158,11 +159,23 @@ def test_signoff_spef_off_sign_off_fails(tmp_path):
 
 
 def test_handoff_spef_far_from_sign_off_fails(tmp_path):
-    print("handoff check test: sign-off's scan FF hold 20 ps above the hand-off SPEF's")
-    result = compare(*write_case(tmp_path, figures=lambda values: values.update(hold_slack_scan_FF_ns=0.0274)))
+    print("handoff check test: the set's SPEF 5 ps above sign-off's func FF hold")
+    change = {("func", "FF", sdc, "handoff"): lambda lines: [lines[0], lines[1], "worst\thold\t13.6520"] + lines[3:]
+              for sdc in ("written", "project")}
+    result = compare(*write_case(tmp_path, change=change))
     assert result.returncode == 1
-    assert ("handoff check: scan hold at FF on the hand-off SPEF is -19.941 ps from sign-off's 27.400 ps, "
-            "more than 10 ps") in result.stdout
+    assert ("handoff check: func hold at FF on the hand-off SPEF is +5.000 ps from sign-off's 8.652 ps, "
+            "more than 4 ps") in result.stdout
+    assert "handoff check: FAIL 1 comparisons beyond their tolerance" in result.stdout
+
+
+def test_handoff_spef_within_tolerance_passes(tmp_path):
+    print("handoff check test: the set's SPEF 3.9 ps below sign-off's scan SS setup")
+    change = {("scan", "SS", sdc, "handoff"): lambda lines: [lines[0], "worst\tsetup\t85.8150"] + lines[2:]
+              for sdc in ("written", "project")}
+    result = compare(*write_case(tmp_path, change=change))
+    assert result.returncode == 0
+    assert "  scan  SS     setup    89.715        85.815   -3.900        89.715   +0.000" in result.stdout
 
 
 def test_missing_session_fails(tmp_path):
@@ -207,26 +220,43 @@ def test_missing_figure_fails(tmp_path):
     assert "has no figure hold_slack_scan_TT_ns" in result.stdout
 
 
-def write_set(folder, func_sdc, judged=True):
-    """A small hand-off set, a DEF and sign-off's report of it"""
+SPEF = "*SPEF \"ieee 1481-1999\"\n*DESIGN \"kumasi_tsq\"\n*DIVIDER /\n"
+
+
+def write_set(folder, func_sdc="", judged=True, layout_from=None, extracted=None):
+    """A small hand-off set, a DEF, and a sign-off run of it with its layout script, extraction script,
+    parasitics and report. layout_from names the DEF that the layout script reads, extracted the
+    database that the extraction reads."""
     handoff = folder / "handoff"
     handoff.mkdir()
-    for name in ["kumasi_tsq.v"] + [f"kumasi_tsq_{stem}.spef" for stem in ("slow", "typical", "fast")]:
-        (handoff / name).write_text("*DESIGN kumasi_tsq\n")
+    (handoff / "kumasi_tsq.v").write_text("module kumasi_tsq ();\nendmodule\n")
+    for stem in ("slow", "typical", "fast"):
+        (handoff / f"kumasi_tsq_{stem}.spef").write_text(SPEF)
     delay = "set_output_delay 500.000000 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {scan_out[0]}]\n"
     (handoff / "kumasi_tsq_func.sdc").write_text(func_sdc + delay)
     (handoff / "kumasi_tsq_scan.sdc").write_text(delay)
     design = folder / "kumasi_tsq.def"
     design.write_text("DESIGN kumasi_tsq ;\n")
+    frozen = folder / "frozen.def"
+    frozen.write_text("DESIGN kumasi_tsq ;\nDIEAREA ( 0 0 ) ( 1000 1000 ) ;\n")
+
     signoff = folder / "signoff"
     (signoff / "parasitics").mkdir(parents=True)
+    (signoff / "layout").mkdir()
+    (signoff / "layout" / "export.tcl").write_text(
+        f'set ::so::here "{signoff / "layout"}"\nset ::so::odb ""\nset ::so::def "{layout_from or design}"\n'
+        'read_def $::so::def\n')
+    (signoff / "parasitics" / "SS.tcl").write_text(
+        f'set ::so::here "{signoff / "parasitics"}"\n'
+        f'set ::so::odb "{extracted or signoff / "layout" / "final.odb"}"\nread_db $::so::odb\n')
     for corner in CORNERS:
-        (signoff / "parasitics" / f"{corner}.spef").write_text("*DESIGN kumasi_tsq\n")
+        (signoff / "parasitics" / f"{corner}.spef").write_text(SPEF)
     digest = hashlib.sha256(design.read_bytes()).hexdigest() if judged else "0" * 64
-    key = os.path.relpath(design, ROOT)
+    inputs = {os.path.relpath(design, ROOT): digest,
+              os.path.relpath(frozen, ROOT): hashlib.sha256(frozen.read_bytes()).hexdigest()}
     values = {f"{check}_slack_{mode}_{corner}_ns": 0.05 for check in ("setup", "hold") for mode in MODES
               for corner in CORNERS}
-    (signoff / "report.json").write_text(json.dumps({"verdict": "PASS", "figures": values, "inputs": {key: digest}}))
+    (signoff / "report.json").write_text(json.dumps({"verdict": "PASS", "figures": values, "inputs": inputs}))
     return handoff, design, signoff
 
 
@@ -260,11 +290,91 @@ def test_generated_clock_source_is_no_script(tmp_path):
                                             "[get_ports {clk_core}] -divide_by 2 [get_pins {u_mux/Y}]\n"))
     assert result.returncode == 1
     assert "kumasi_tsq_func.sdc stands alone, 1 port delays" in result.stdout
+    assert "read its layout from" in result.stdout and "and extracted it, verdict PASS" in result.stdout
+    assert "handoff check: the set's SPEF files are sign-off's SS.spef, TT.spef, FF.spef" in result.stdout
     assert "handoff check: FAIL Liberty files at SS could not start sta" in result.stdout
 
 
 def test_layout_that_sign_off_did_not_judge_fails(tmp_path):
     print("handoff check test: sign-off's report names the DEF with another hash")
-    result = check_set(tmp_path, *write_set(tmp_path, "", judged=False))
+    result = check_set(tmp_path, *write_set(tmp_path, judged=False))
     assert result.returncode == 1
     assert "judged another" in result.stdout and "sha256 00000000" in result.stdout
+
+
+def test_layout_read_from_the_frozen_def_fails(tmp_path):
+    print("handoff check test: sign-off read its layout from the frozen DEF, which its report also lists")
+    result = check_set(tmp_path, *write_set(tmp_path, layout_from=tmp_path / "frozen.def"))
+    assert result.returncode == 1
+    assert f"read its layout from {tmp_path / 'frozen.def'}, not from" in result.stdout
+    assert "started" not in result.stdout
+
+
+def test_extraction_of_another_layout_fails(tmp_path):
+    print("handoff check test: sign-off's extraction reads the database of another run")
+    result = check_set(tmp_path, *write_set(tmp_path, extracted=tmp_path / "other" / "layout" / "final.odb"))
+    assert result.returncode == 1
+    assert f"SS.tcl extracts {tmp_path / 'other' / 'layout' / 'final.odb'}, not the layout of its own run" \
+        in result.stdout
+
+
+def test_missing_signoff_spef_fails(tmp_path):
+    print("handoff check test: sign-off's run without its TT parasitics")
+    handoff, design, signoff = write_set(tmp_path)
+    (signoff / "parasitics" / "TT.spef").unlink()
+    result = check_set(tmp_path, handoff, design, signoff)
+    assert result.returncode == 1
+    assert f"handoff check: FAIL there is no {signoff / 'parasitics' / 'TT.spef'}" in result.stdout
+
+
+def test_missing_signoff_run_fails(tmp_path):
+    print("handoff check test: no sign-off run in the folder named")
+    handoff, design, signoff = write_set(tmp_path)
+    result = check_set(tmp_path, handoff, design, tmp_path / "signoff-none")
+    assert result.returncode == 1
+    assert f"handoff check: FAIL there is no sign-off run {tmp_path / 'signoff-none'}" in result.stdout
+
+
+def test_set_spef_that_is_not_sign_offs_fails(tmp_path):
+    print("handoff check test: the set's FF SPEF is another extraction than sign-off's")
+    handoff, design, signoff = write_set(tmp_path)
+    (handoff / "kumasi_tsq_fast.spef").write_text(SPEF + "*C_UNIT 1 PF\n")
+    result = check_set(tmp_path, handoff, design, signoff)
+    assert result.returncode == 1
+    assert f"handoff check: FAIL {handoff / 'kumasi_tsq_fast.spef'} is not sign-off's " \
+        f"{signoff / 'parasitics' / 'FF.spef'}" in result.stdout
+    assert "started" not in result.stdout
+
+
+def signoff_only(design, signoff, record=None):
+    command = [sys.executable, SCRIPT, "--signoff-only", "--signoff-dir", str(signoff), "--def", str(design)]
+    result = subprocess.run(command + (["--record", str(record)] if record else []), capture_output=True, text=True,
+                            timeout=60)
+    print(result.stdout, result.stderr)
+    return result
+
+
+def test_signoff_only_writes_the_record_once(tmp_path):
+    print("handoff check test: the sign-off record is written, then left as it is")
+    handoff, design, signoff = write_set(tmp_path)
+    record = tmp_path / "signoff_parasitics.txt"
+    first = signoff_only(design, signoff, record)
+    assert first.returncode == 0
+    assert f"handoff check: wrote {record}" in first.stdout
+    lines = record.read_text().splitlines()
+    assert lines[0] == f"run: {signoff}, verdict PASS"
+    assert lines[1].startswith(f"layout: {os.path.relpath(design, ROOT)}, sha256 ")
+    assert lines[2].startswith(f"parasitics: {signoff / 'parasitics' / 'SS.spef'}, sha256 ") and len(lines) == 5
+    stamp = record.stat().st_mtime_ns
+    second = signoff_only(design, signoff, record)
+    assert second.returncode == 0
+    assert f"handoff check: {record} unchanged" in second.stdout and record.stat().st_mtime_ns == stamp
+
+
+def test_signoff_only_of_another_layout_fails(tmp_path):
+    print("handoff check test: no record from a sign-off run of the frozen DEF")
+    handoff, design, signoff = write_set(tmp_path, layout_from=tmp_path / "frozen.def")
+    record = tmp_path / "signoff_parasitics.txt"
+    result = signoff_only(design, signoff, record)
+    assert result.returncode == 1
+    assert "not from" in result.stdout and not record.exists()
