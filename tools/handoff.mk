@@ -1,24 +1,25 @@
 # Kumasi-TSQ hand-off tool steps
 
-# Parasitics of the finished layout, a file for each corner, in one session of the layout tool
-$(VIEWS_DIR)/kumasi_tsq_slow.spef: $(LAYOUT_DIR)/finish.odb scripts/parasitics.tcl
-	@echo "views: parasitics"
-	@mkdir -p $(VIEWS_DIR)
-	@cd $(VIEWS_DIR) && RUN_DIR=$(abspath $(LAYOUT_DIR)) PNR_THREADS=$(PNR_THREADS) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
-		/usr/bin/time -f 'views parasitics: %e s, %M KB' -o parasitics.time \
-		$(PNR) -exit -no_init -threads $(PNR_THREADS) $(CURDIR)/scripts/parasitics.tcl > parasitics.log 2>&1 \
-		|| { tail -30 parasitics.log; exit 1; }
-	@cat $(VIEWS_DIR)/parasitics.time
+# Sessions that time the finished layout on sign-off's parasitics
+$(VIEWS_DIR)/kumasi_tsq_func.sdc $(VIEWS_DIR)/kumasi_tsq_slow.lib $(VIEWS_DIR)/kumasi_tsq_scan_slow.lib: \
+	export VIEW_SPEF_DIR := $(abspath $(HANDOFF_SPEF_DIR))
 
 # Constraints of both modes as the timer holds them once the layout tool has read them on the
-# finished layout and its hand-off parasitics, in one session
-$(VIEWS_DIR)/kumasi_tsq_func.sdc: $(LAYOUT_DIR)/finish.odb $(VIEWS_DIR)/kumasi_tsq_slow.spef flow/views.tcl \
+# finished layout, in one session
+$(VIEWS_DIR)/kumasi_tsq_func.sdc: $(LAYOUT_DIR)/finish.odb $(HANDOFF_SPEF_RECORD) flow/views.tcl \
 		flow/corners.tcl $(CONSTRAINTS)
 	$(call layout_view,constraints)
 
-# Timing models of the scan mode at SS and FF, a session each, from the copies of the constraints
-# that the abstract session keeps
-$(VIEWS_DIR)/kumasi_tsq_scan_slow.lib: $(LAYOUT_DIR)/finish.odb $(VIEWS_DIR)/kumasi_tsq.lef flow/views.tcl $(CONSTRAINTS)
+# Timing models of the functional mode at SS, TT and FF and of the scan mode at SS and FF, a
+# session each, from the copies of the constraints that the abstract session keeps
+$(VIEWS_DIR)/kumasi_tsq_slow.lib: $(LAYOUT_DIR)/finish.odb $(VIEWS_DIR)/kumasi_tsq.lef $(HANDOFF_SPEF_RECORD) \
+		flow/views.tcl $(CONSTRAINTS)
+	$(call layout_view,slow)
+	$(call layout_view,typical)
+	$(call layout_view,fast)
+
+$(VIEWS_DIR)/kumasi_tsq_scan_slow.lib: $(LAYOUT_DIR)/finish.odb $(VIEWS_DIR)/kumasi_tsq.lef $(HANDOFF_SPEF_RECORD) \
+		flow/views.tcl $(CONSTRAINTS)
 	$(call layout_view,scan_slow)
 	$(call layout_view,scan_fast)
 
@@ -28,5 +29,5 @@ $(VIEWS_DIR)/kumasi_tsq_scan_slow.lib: $(LAYOUT_DIR)/finish.odb $(VIEWS_DIR)/kum
 .PHONY: handoff-views
 handoff-views:
 	$(MAKE) --no-print-directory -o $(LAYOUT_DIR)/finish.odb RUN=$(RUN) PNR_THREADS=$(OTHER_THREADS) \
-		$(VIEWS_DIR)/kumasi_tsq.lef $(VIEWS_DIR)/kumasi_tsq_slow.spef $(VIEWS_DIR)/kumasi_tsq_func.sdc \
+		$(VIEWS_DIR)/kumasi_tsq.lef $(VIEWS_DIR)/kumasi_tsq_func.sdc $(VIEWS_DIR)/kumasi_tsq_slow.lib \
 		$(VIEWS_DIR)/kumasi_tsq_scan_slow.lib
