@@ -113,3 +113,14 @@ fails = "bench"
 patch = "tests/faults/drain_limit_128.patch"
 build = "make compact-eco-sources RELEASE=3.1"
 fails = "bench"
+
+# One tick off each default, which the resend case catches by its timing alone
+[[fault]]
+patch = "tests/faults/timeout_63.patch"
+build = "make compact-eco-sources RELEASE=3.1"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/drain_limit_159.patch"
+build = "make compact-eco-sources RELEASE=3.1"
+fails = "bench"
