@@ -15,7 +15,11 @@ baseline run ``g_base``, before the first change for the grade. Rows A1 to A4
 are the findings on the plan of the compact outline (release 3.0), and rows
 A5 to A13 come from a review of that plan (``doc/compact.rst``) and its
 scripts against the trial runs ``c_a`` to ``c_c`` at placement and global
-route, before the first routed layout of the outline.
+route, before the first routed layout of the outline. Rows M1 to M5 are the
+findings on the plan of release 3.1, the metal-only change of the compact
+outline's defaults, and rows E1 to E9 come from a review of that plan
+(``doc/compact_eco.rst``) and its scripts against the first trial patch of run
+``release_3_1``, which had been routed but not yet signed off.
 
 A serious finding loses or corrupts data, stops the block or misses a target,
 and each names a testbench run (``+test=NAME``), a model or a layout report
@@ -594,3 +598,149 @@ that fails without its fix. The status column gives the latest run of each check
        the middle of the edge.
      - the plan
      - corrected in the plan
+
+   * - M1
+     - Release 1.1's patch rule applies every ``eco/*.patch`` to the copy that
+       releases 1.1, 2.0 and 3.0 are built from. A patch of release 3.1 there
+       gives release 1.1 a ``TIMEOUT`` of 1,300 ns, changes the DEFs of 2.0
+       and 3.0, and leaves the ECO empty, since its base already holds the
+       new values.
+     - serious
+     - Release 3.1's patches are in ``compact_eco/``, applied by their own
+       rule to a copy of release 3.0's sources, and release 3.0's DEF is held
+       to its hash (c1762c41) before the patch and again inside the layout
+       stage.
+     - the rebuilt DEFs of releases 1.0 to 3.0 against their hashes; the
+       patch's list of changed registers (``spare_patch.json``)
+     - passes (run release_3_1)
+   * - M2
+     - A ``TIMEOUT`` of 65 ticks (1,040 ns) gives a dependent head packet with
+       one resend 2,059 ns at 480 ns, against the 2,048 ns that the reorder
+       buffer covers, so ``pkt_desc_ready`` falls.
+     - serious
+     - ``TIMEOUT`` takes 64 ticks (2,043 ns), ``DRAIN_LIMIT`` 160 ticks.
+     - the specification's cover table for release 3.1; the ``rob_cover``
+       case in the ``resets`` run
+     - passes at 64 (ready never low); with 65 planted ready falls at 6
+       packet edges (simulator run on a private copy)
+   * - M3
+     - A testbench that takes its expected defaults from the RTL package lets
+       a wrong value (56, say) pass synthesis, the ECO, equivalence and the
+       testbench.
+     - serious
+     - The testbench states 64 and 160 itself, and the sign-off plants 52,
+       128, 63 and 159 in the copy's package as faults.
+     - sign-off ``faults`` of ``kumasi_tsq_3_1``
+     - see the run record of release_3_1
+   * - M4
+     - A resend window of 16T to 16T + 16 core cycles rejects a correct
+       design: a send registered just after its group's sweep expires at
+       16T + 18, and the resend then waits for a link slot.
+     - moderate
+     - The window counts the issue latency that the testbench states
+       (16T + 10 to 16T + 28, see E5).
+     - ``resend_default`` case, on the design and on the planted faults
+     - passes (1,036 to 1,048 cycles over 40 runs); 52 and 63 fail it
+   * - M5
+     - A ``DRAIN_LIMIT`` write of 60 held through ``rst_n`` was legal with the
+       old ``TIMEOUT`` of 52, and with the new default of 64 it leaves
+       ``TIMEOUT`` above ``DRAIN_LIMIT``.
+     - minor
+     - The interface document and the integration notes order the writes:
+       ``TIMEOUT`` first, and both again after the drain.
+     - the interface document, section Defaults by release
+     - written
+   * - E1
+     - The first trial tapped the reset copy ``net4226``, an INVx1 44 to 75 um
+       from the spare gates, because the tap's cost counted distance to any
+       pin of the net and ruled out copies routed on M4. The net went from 2
+       to 9 pins and from 2 to 96 um of wire, its slew reached 347 ps against
+       the 320 ps limit at 10 pins, and the stage passed, since it printed
+       only the slack table.
+     - serious
+     - The tap's cost counts the distance from the net's driver to every gate
+       and one um a load, copies routed on M1 to M4 qualify, and the stage
+       fails on any slew, capacitance or fanout violation in either mode.
+       The patch now taps ``net4177`` (an INVx2 2 to 6 um from the gates).
+     - the stage's electrical count on run release_3_1; sign-off
+       ``electrical``
+     - passes (0 violations, run release_3_1)
+   * - E2
+     - The fault patches edited ``build/compact_eco/src`` in place. The copy's
+       rule does not depend on the copy's own files, so make would never
+       restore it, and the next synthesis would have taken the edited
+       package.
+     - moderate
+     - The faults patch ``compact_eco/rtl.patch`` and remake the copy, and the
+       copy is held to checksums taken when it was made: synthesis of release
+       3.1 checks them first and fails on an edited copy.
+     - ``make check-compact-eco-sources``
+     - fails on a copy with one line edited, passes on the made copy
+   * - E3
+     - No check tied the routed netlist's reset values to 64 and 160. The
+       testbench runs on the RTL, and equivalence proves the layout only
+       against the release's own synthesis.
+     - moderate
+     - ``make reset-values`` holds the core reset high and reads the values
+       that the routed netlist loads, against 64 and 160 written in the check.
+       The patch script also fails on any set of changed registers but the
+       five expected.
+     - ``make reset-values``; its tests in ``tests/scripts/test_eco_checks.py``
+     - passes on release 3.1's netlist, fails on release 3.0's (52 and 128)
+   * - E4
+     - No run showed that 64 ticks keeps the reorder buffer's cover at 480 ns,
+       where the margin is 5 ns and two steps of the sum are estimates.
+     - moderate
+     - The ``rob_cover`` case: every profile dependent, a constant 480 ns round
+       trip and eight withheld head answers, with ``pkt_desc_ready`` watched
+       at every packet edge.
+     - ``rob_cover`` in the ``resets`` run
+     - passes at 64 (head 2,044 cycles, ready never low); 65 fails it
+   * - E5
+     - The resend window of 16T to 16T + 28 and the reuse window of about a
+       tick accepted a ``TIMEOUT`` of 63 and a ``DRAIN_LIMIT`` of 158 to 162.
+     - minor
+     - The resend must leave 16T + 10 to 16T + 28 core cycles after its send,
+       and the tag must be taken again 2,577 to 2,591 cycles after its last
+       send, and 63 and 159 are planted as faults too.
+     - ``resend_default``; sign-off faults ``timeout_63`` and
+       ``drain_limit_159``
+     - 63 and 159 fail the case (simulator runs); see the run record for the
+       sign-off faults
+   * - E6
+     - The router changed a net that the patch did not touch (a pin access of
+       ``_045912_`` in the trial, a clock leaf's in the release run), while the
+       plan said that only touched nets are routed again.
+     - minor
+     - After the stage every net is compared with release 3.0's DEF, and the
+       build fails on a changed net outside the touched list unless
+       ``compact_eco/moved_nets.txt`` names it with a reason.
+     - ``scripts/net_changes.py`` in the layout rule; its tests
+     - passes on run release_3_1 (one listed clock leaf moved on M1 to M3)
+   * - E7
+     - The tap's layers, the touched nets' layers and the frozen table were
+       three separate lists.
+     - minor
+     - One list in ``compact_eco/compact_eco.mk`` feeds the tap choice and the
+       net check, and the frozen table lists the layers above it.
+     - ``scripts/net_changes.py``; sign-off ``frozen``; ``make mask-compare``
+     - passes (run release_3_1)
+   * - E8
+     - Only release 3.0's DEF was held to a hash. The stage starts from its
+       database and the mask comparison from its GDS.
+     - minor
+     - The stage writes the DEF of the database that it loads and compares it
+       with the committed hash before any change. The GDS carries the time it
+       was written, so it is not hashed, and it is written from the held DEF.
+     - the stage's base check
+     - passes (run release_3_1)
+   * - E9
+     - Capture patterns made for release 3.0 expect the old values in the five
+       flops, the ``ID`` is unchanged, and the documents named a section that
+       did not exist and still gave only 52 and 128.
+     - minor
+     - The integration notes say that capture patterns must be made again and
+       how to tell the releases apart; the specification has section Release
+       3.1, and the interface document its defaults by release.
+     - the documents
+     - written; no run covers capture patterns in this project

@@ -839,3 +839,70 @@ The gates and the tie nets are marked dont_touch, so a timing repair leaves
 them alone. Clear the mark on the cells that you use. There is no spare flop.
 An AO22 with the group's inverter on its select serves as a 2-input
 multiplexer, because the kit has none.
+
+Release 3.1
+-----------
+
+Release 3.1 (run ``release_3_1``) is release 3.0 with two new reset values,
+``TIMEOUT`` 64 ticks (1,024 ns) and ``DRAIN_LIMIT`` 160 ticks (2,560 ns). The
+change is metal-only: no cell is added, removed, moved or resized, the fill is
+release 3.0's, and the base layers of the GDS are release 3.0's. Take the
+whole set of run ``release_3_1`` (``make handoff RUN=release_3_1
+RELEASE=3.1``, also written by ``make signoff RELEASE=3.1``), since its
+netlist, SPEF and timing models differ from release 3.0's at the patched nets.
+
+What changes for you
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 3.0
+     - Release 3.1
+   * - ``TIMEOUT`` after ``rst_n``
+     - 52 ticks (832 ns)
+     - 64 ticks (1,024 ns)
+   * - ``DRAIN_LIMIT`` after ``rst_n``
+     - 128 ticks (2,048 ns)
+     - 160 ticks (2,560 ns), the PHY's answer lifetime of the 800 MHz grade
+   * - Masks that differ from release 3.0
+     - none
+     - M1, V1, M2, V2, M3, V3 and M4
+   * - Spare gates used
+     - none
+     - 8 of 742, in groups ``spare_5_4``, ``spare_5_5``, ``spare_5_3`` and
+       ``spare_4_4``
+   * - ``ID``
+     - 0x74530001
+     - 0x74530001
+
+Software that sets ``DRAIN_LIMIT`` below 64 ticks must write ``TIMEOUT``
+first, and must repeat both writes after each ``rst_n`` and its drain,
+``TIMEOUT`` first (interface document, section Defaults by release). Test
+patterns for scan capture that were made for release 3.0 expect the old
+defaults in the five changed flops when the core reset is high in capture,
+and do not cover the eight gates now in use: make them again from release
+3.1's netlist.
+
+Masks
+~~~~~
+
+The new wires run on M2 and M3, with M1 for pin access. Where an old route of
+a touched net ran on M4 (the data net of ``timeout_ticks[2]`` and the reset
+copy ``net4177``), the router redrew it, so M4 and V3 differ too. Every layer
+from V4 up, and every base layer, is release 3.0's, which ``make
+mask-compare`` shows on the two GDS files and the sign-off's ``[frozen]``
+table holds on the DEF. A mask shop can therefore reuse release 3.0's base
+masks and cut new ones for M1 to M4 and V1 to V3 alone.
+
+Spares left
+~~~~~~~~~~~
+
+The patch used two AO22x1, three INVx2 and three NOR2x1. The spare record
+(``make spare-record RELEASE=3.1``, ``spare_record.txt`` in the final folder
+of run ``release_3_1``) lists every gate used and left by kind and region. The
+tie cells stay in every group, so the gates left in the four used groups stay
+tied. For a later change, use the groups in the order of their distance from
+the logic, as in section Using the spare cells.
+

@@ -683,7 +683,8 @@ Registers
 Registers are 64 bits. Unused bits read as zero and ignore writes. Tick
 values are in units of 20 ns. In the 1 GHz grade a tick is 16 ns, and the
 defaults below are 832 ns and 2,048 ns (see `Full-rate bound of the 1 GHz
-grade`_).
+grade`_). Release 3.1 has other defaults for ``TIMEOUT`` and ``DRAIN_LIMIT``,
+given under `Defaults by release`_.
 
 .. list-table::
    :header-rows: 1
@@ -706,12 +707,12 @@ grade`_).
    * - 0x0002
      - ``TIMEOUT``
      - RW
-     - 52
+     - 52 (64 in release 3.1)
      - [7:0] response timeout in ticks (1,040 ns)
    * - 0x0003
      - ``DRAIN_LIMIT``
      - RW
-     - 128
+     - 128 (160 in release 3.1)
      - [7:0] longest response lifetime in ticks (2,560 ns)
    * - 0x0004
      - ``STATUS``
@@ -753,6 +754,41 @@ grade`_).
 
 WC registers and counters are cleared by any write, whatever its data. A
 read does not clear them. The 32-bit error counters stop at their maximum.
+
+Defaults by release
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Core clock
+     - ``TIMEOUT`` default
+     - ``DRAIN_LIMIT`` default
+   * - 1.0 and 1.1
+     - 800 MHz
+     - 52 ticks (1,040 ns)
+     - 128 ticks (2,560 ns)
+   * - 2.0 and 3.0
+     - 1 GHz
+     - 52 ticks (832 ns)
+     - 128 ticks (2,048 ns)
+   * - 3.1
+     - 1 GHz
+     - 64 ticks (1,024 ns)
+     - 160 ticks (2,560 ns)
+
+Release 3.1 gives the PHY the 800 MHz grade's answer lifetime of 2,560 ns at
+reset. Read ``TIMEOUT`` after ``rst_n`` to tell release 3.1 from release 3.0,
+since the ``ID`` register is the same.
+
+``TIMEOUT`` must never exceed ``DRAIN_LIMIT``, and with release 3.1's default
+``TIMEOUT`` of 64 ticks this orders the writes. To set a ``DRAIN_LIMIT`` below
+64 ticks, first write a ``TIMEOUT`` no larger than the new ``DRAIN_LIMIT``,
+then write ``DRAIN_LIMIT``. A ``DRAIN_LIMIT`` that software set before
+``rst_n`` is lost in the reset: write it again after the drain, ``TIMEOUT``
+first. Release 3.0 allowed a ``DRAIN_LIMIT`` of 52 to 63 ticks without a
+``TIMEOUT`` write, and release 3.1 does not.
 
 A profile row is written in four register writes, words 0 to 3, to the same
 table and profile. Words 0 to 2 are held in the block; the write of word 3 writes

@@ -1209,6 +1209,98 @@ cell, their outputs are open, and they are kept out of timing repair and the
 clock tree. There is no spare flop. The 106 groups (848 cells) count in the
 utilization and the cell count. The integration notes say how to use them.
 
+Release 3.1
+-----------
+
+Release 3.1 is the compact outline with two new reset values, made by a
+metal-only change of release 3.0's routed layout on its spare gates (run
+``release_3_1``, ``make signoff RELEASE=3.1`` against
+``signoff/kumasi_tsq_3_1.toml``). Every other part of the function, and every
+target of release 3.0, stays. The plan of the change is ``doc/compact_eco.rst``.
+
+Defaults from the times
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The 800 MHz grade's defaults were set in ticks, and release 3.0 kept the
+ticks, so at 16 ns a tick its times shrank by a fifth. The PHY is bound to
+answer within ``DRAIN_LIMIT`` (section Timeout and resend of the interface
+document), so a PHY set up for the 800 MHz grade's 2,560 ns would break the
+1 GHz grade's 2,048 ns at reset. Release 3.1 therefore sets
+``DRAIN_LIMIT`` to 160 ticks, the 2,560 ns of the 800 MHz grade. The
+``TIMEOUT`` of the 800 MHz grade, 1,040 ns, would be 65 ticks, which breaks
+the reorder buffer's cover of one resend at the grade's 480 ns round trip (see
+below), so ``TIMEOUT`` takes 64 ticks (1,024 ns), the largest value that keeps
+it. Both lie within the interface's rule (``TIMEOUT`` between 1 and
+``DRAIN_LIMIT``), and the drain after ``rst_n`` (256 ticks) stays longer than
+any ``DRAIN_LIMIT``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Release 3.0
+     - Release 3.1
+   * - ``TIMEOUT`` default
+     - 52 ticks (832 ns)
+     - 64 ticks (1,024 ns)
+   * - ``DRAIN_LIMIT`` default
+     - 128 ticks (2,048 ns)
+     - 160 ticks (2,560 ns)
+   * - Timeout of a send takes effect, after the send
+     - 832 to 850 ns
+     - 1,024 to 1,042 ns
+   * - Tag of a timed-out send held, after its last send
+     - 2,048 ns
+     - 2,560 ns
+   * - Drain after ``rst_n``
+     - 4,096 ns
+     - 4,096 ns
+
+Reorder buffer cover of release 3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the steps of section `Reorder buffer cover of the grade`_, one resend of a
+dependent head packet at a ``TIMEOUT`` of 64 ticks takes 12 + 1,042 + 10 + 10
++ 9 = 1,083 core cycles, where 1,042 = 16 x 64 + 18, and two round trips.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round trip R
+     - ``TIMEOUT``
+     - Head packet, 1,083 ns + 2R
+     - Against 2,048 ns
+   * - 480 ns
+     - 64 ticks
+     - 2,043 ns
+     - 5 ns (1 packet) spare
+   * - 480 ns
+     - 65 ticks
+     - 2,059 ns
+     - 11 ns short
+   * - 600 ns
+     - 64 ticks
+     - 2,283 ns
+     - 235 ns short
+
+At the grade's bound of 480 ns one resend at the head still leaves
+``pkt_desc_ready`` high. At 600 ns it lowers ``pkt_desc_ready`` for up to
+235 ns, as release 3.0's default already did there (43 ns), and the block stays
+correct. The 5 ns margin at 480 ns is one packet cycle, and two steps of the
+sum (10 and 9 core cycles) are the estimates of section `Reorder buffer size`_.
+
+Testbench of release 3.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench of release 3.1 (``compact_eco/tb.patch``) states 64 and 160 as
+its own figures, not the RTL package's, and reads both registers after
+``rst_n``. Its resend case withholds one answer with the defaults in force and
+requires the resend to leave within the timeout window above plus the issue
+latency that the testbench states, and the tag of that send not to be taken
+again within 160 ticks of its last send, in a run where 128 ticks would let it
+be taken sooner. The sign-off configuration plants 52, and separately 128, in
+the package of release 3.1's sources, and each must fail the testbench.
+
 Known risks
 -----------
 
