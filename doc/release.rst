@@ -1,10 +1,50 @@
 Kumasi-TSQ releases
 ===================
 
-Each release is named by the commit that builds it. Release 3.0 is the
-1 GHz grade in the compact outline. Release 2.0 is the first release of the
-1 GHz grade. Release 1.1 is the current release of the 800 MHz grade, and
-releases 1.0, 1.1 and 2.0 can still be built from the same checkout.
+Each release is named by the commit that builds it. Release 3.1 is the
+compact outline with the defaults of ``TIMEOUT`` and ``DRAIN_LIMIT`` set from
+the times in ns, made by a metal-only change of release 3.0. Release 3.0 is
+the 1 GHz grade in the compact outline. Release 2.0 is the first release of
+the 1 GHz grade. Release 1.1 is the current release of the 800 MHz grade, and
+releases 1.0 to 3.0 can still be built from the same checkout.
+
+Release 3.1
+-----------
+
+Release 3.1 (run ``release_3_1``) changes two reset values of release 3.0,
+``TIMEOUT`` from 52 to 64 ticks (1,024 ns) and ``DRAIN_LIMIT`` from 128 to
+160 ticks (2,560 ns), so that a PHY set up for the 800 MHz grade's answer
+lifetime keeps it at reset. Nothing else in the function changes. The RTL,
+model and testbench changes are the patches in ``compact_eco/``, applied to
+a copy of release 3.0's sources. The layout is release 3.0's routed database,
+held to its DEF hash, with eight spare gates rewired and 18 nets routed
+again: no cell is added, removed, moved or resized, the fill stays, and the
+GDS differs from release 3.0's on V1, M2, V2, M3, V3 and M4 alone. The plan is
+``doc/compact_eco.rst``, its review rows M1 to M5 and E1 to E9 of the design
+review, and the runs ``runs/compact_eco.rst``. Build it with ``make signoff
+RELEASE=3.1``.
+
+What came with it:
+
+* The patch is found by ``scripts/spare_patch.py`` from the two syntheses and
+  the routed netlist, and wired and routed by one layout stage
+  (``flow/spare_eco.tcl``) that fails on any routing, antenna, slew,
+  capacitance or fanout fault.
+* New checks: the net comparison of the two DEFs (``scripts/net_changes.py``,
+  in the layout rule), the reset values of the routed netlist (``make
+  reset-values``), the mask comparison of the two GDS files (``make
+  mask-compare``), the spare record (``make spare-record``) and the patch
+  picture (``make patch-picture-3.1``). Each has tests that fail on bad
+  inputs.
+* The testbench of release 3.1 states 64 and 160 itself, and its ``resets``
+  run goes on to the ``resend_default`` and ``rob_cover`` cases. Sign-off
+  plants 52, 128, 63 and 159 as faults.
+* Every release's hand-off set now carries sign-off's own extraction and
+  timing models timed on it, with one tolerance of 4 ps, and ``make
+  handoff-release RELEASE=R`` writes a release's set where a clone has no
+  sign-off run of it.
+* CI runs its steps side by side within the machine's cores, and covers
+  release 3.1's sources.
 
 Release 3.0
 -----------
