@@ -21,4 +21,5 @@ channel of a packet processor, implemented in ASAP7.
    compact
    compact/link_timing
    compact/edge_timing
+   compact_eco
    release

@@ -38,3 +38,8 @@ c_c,2026-12-21,global route,32.3,0.0,3.6,4,,11943,compact outline arrangement C:
 r3a,2026-12-21,gds,37.4,0.0,8.1,3,0,11985,arrangement B after the plan's review; floorplan check failed (chain 1 ended on the reset synchronizer's first stage after the tree step's reorder) and passed after the fix; sign-off slack/electrical/clocks/frozen passed: setup +44.6 ps hold +3.8 ps; core insertion 308.0 ps
 r3b,2026-12-21,gds,37.4,0.0,12.1,3,0,,r3a with hold repaired to 12 ps at the ECO stage (198 endpoints); sign-off slack: setup +44.6 ps hold +8.8 ps
 release_3_0,2026-12-21,gds,37.4,0.0,12.1,3,0,11829.2,release 3.0 (compact outline); same DEF as r3b (c1762c41); make signoff RELEASE=3.0: SIGNOFF PASS kumasi_tsq_1000_compact 29 passed in the working tree and 30 in a clean clone (setup +44.6 ps; hold +8.8 ps; IR 1.09/1.01%); core insertion 308.0 ps; idle 6.4%; SLVT 1.44%; 848 spare cells
+eco31_t1,2026-12-21,gds,37.4,0.0,12.2,0,0,11829.2,release 3.1 trial: spare patch tapping net4177 with the touched nets' wires destroyed and layers open; routed clean but net4177 and eco31_d2 climbed to M7
+eco31_t2,2026-12-21,gds,37.4,0.0,12.2,0,0,11829.2,release 3.1 trial: new wires held to M2 and M3 with wires destroyed; M4 and V3 changed where old wires of net4177 and _067494_ went; a clock leaf pin access moved
+eco31_t3,2026-12-21,gds,37.4,0.0,12.2,0,0,11829.2,release 3.1 trial: wires kept and taps limited to M1-M3 picked _067432_ (an AO32 output equal to the reset only in random states); taps now come only from a register through buffers and inverters
+eco31_t4,2026-12-21,gds,37.4,0.0,12.2,0,0,11829.2,release 3.1 trial: tap net4226 (INVx1 44 to 75 um away) gave 10 pins at 335-347 ps slew against 320 ps; sign-off frozen flagged M4 and V3 as listed then (layers key read as the ones that may change); stage now fails on electrical violations
+release_3_1,2026-12-21,gds,37.4,0.0,12.2,0,0,11829.2,release 3.1: tap net4177 with wires kept and new wires on M2-M3; 18 nets touched and one clock leaf moved; DEF 72a3ee0d; GDS differs on V1 M2 V2 M3 V3 M4; working-tree sign-off 29 passed with design (14 runs) and record failing; setup +44.6 ps hold +8.8 ps
