@@ -631,7 +631,7 @@ that fails without its fix. The status column gives the latest run of each check
      - The testbench states 64 and 160 itself, and the sign-off plants 52,
        128, 63 and 159 in the copy's package as faults.
      - sign-off ``faults`` of ``kumasi_tsq_3_1``
-     - see the run record of release_3_1
+     - passes, faults 4 of 4 (clean clone, run release_3_1)
    * - M4
      - A resend window of 16T to 16T + 16 core cycles rejects a correct
        design: a send registered just after its group's sweep expires at
@@ -705,8 +705,8 @@ that fails without its fix. The status column gives the latest run of each check
        send, and 63 and 159 are planted as faults too.
      - ``resend_default``; sign-off faults ``timeout_63`` and
        ``drain_limit_159``
-     - 63 and 159 fail the case (simulator runs); see the run record for the
-       sign-off faults
+     - 63 and 159 fail the case (simulator runs), and sign-off's faults pass
+       4 of 4 (clean clone, run release_3_1)
    * - E6
      - The router changed a net that the patch did not touch (a pin access of
        ``_045912_`` in the trial, a clock leaf's in the release run), while the

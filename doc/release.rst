@@ -46,6 +46,44 @@ What came with it:
 * CI runs its steps side by side within the machine's cores, and covers
   release 3.1's sources.
 
+Verdict of release 3.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.1 is commit ac32422. A clean clone of that commit beside the lock
+folder, with an empty build folder and ``HOME``, ran these in turn:
+
+* ``make signoff RELEASE=3.0``, uninterrupted in 71 minutes: it rebuilt
+  releases 1.0, 1.1, 2.0 and 3.0 with DEFs 5216e38f, ccf8695a, d8de63c2 and
+  c1762c41, as before, and ended with ``SIGNOFF PASS kumasi_tsq_1000_compact:
+  30 passed`` (not applicable: antenna, rebuilt, levels, faults) and
+  ``signoff: PASS``, the compact pin check, clock and hold reports, floorplan
+  check, own checks, bench checks, exception list, port timing (every window
+  within its limit), port comparison (8,370 pins within 1 ps) and the hand-off
+  set with its check included.
+* ``make handoff-release RELEASE=1.1`` and ``RELEASE=2.0``: with no whole
+  sign-off of those releases in the clone, each ran sign-off's slack check
+  (670 s and 597 s), wrote the hand-off set on its extraction and passed the
+  hand-off check (worst difference to the slack check 2.2 ps for release 1.1
+  and 2.8 ps for release 2.0, both scan setup at SS).
+  Their whole sign-off was not run again.
+* ``make signoff RELEASE=3.1 SIGNOFF_FLAGS=--record``, uninterrupted in 61
+  minutes, on the release 3.0 layout just built: the DEF was held to its hash,
+  the patch found the same five registers and taps as in the working tree and
+  gave DEF 72a3ee0d, the same as the working tree's, and the run ended with
+  ``SIGNOFF PASS kumasi_tsq_3_1: 30 passed`` (not applicable: antenna,
+  rebuilt, levels, and record in the recording run, which wrote the 26
+  figures of ``runs/signoff.csv``) and ``signoff: PASS``. The lock, frozen (19
+  of 19 items) and faults (4 of 4) checks passed, and so did the mask
+  comparison, spare record, patch picture, clock and hold reports, floorplan
+  check, own checks, bench checks, exception list, port timing, port
+  comparison (8,370 pins within 1 ps) and the hand-off set with its check.
+  ``make reset-values RELEASE=3.1``, which the recipe of this commit does not
+  run, was run by hand in the same clone and passed (64 and 160).
+
+In the working tree the whole sign-off of the same DEF had failed only its
+design check (the testbench then listed 14 runs, and sign-off takes 12) and
+its record (no row yet). Both were mended before the release commit.
+
 Release 3.0
 -----------
 

@@ -141,3 +141,23 @@ release 3.0's), clock and hold reports (3,065 hold cells, skew within 80 ps),
 floorplan check against release 3.0's settings, scan shift, four-state reset,
 idle power and SLVT share, bench checks, exception list and port timing all
 passed.
+
+Clean clone
+-----------
+
+A clean clone of commit ac32422 ran ``make signoff RELEASE=3.0`` (71
+minutes, ``SIGNOFF PASS kumasi_tsq_1000_compact: 30 passed``), ``make
+handoff-release`` for releases 1.1 and 2.0 (both passed), and ``make signoff
+RELEASE=3.1 SIGNOFF_FLAGS=--record`` (61 minutes)::
+
+    kumasi_tsq.def: OK
+    spare_patch: the gates tap net4177, driven by INVx2_ASAP7_75t_R rebuffer4177 (16 loads, routed on M1 M2 M3 M4), 40 of 87 cause nets within the layers
+    net changes: PASS, only M1 V1 M2 V2 M3 V3 M4 may change and only they did
+    PASS  frozen       19 of 19 items passed, 358 s
+    PASS  faults       4 of 4 items passed, 328 s
+    SIGNOFF PASS kumasi_tsq_3_1: 30 passed; not applicable: antenna, rebuilt, levels, record
+    mask compare: PASS, 150.5 s, report in build/release_3_1/final/mask_compare.txt
+    signoff: PASS, release 3.1: release 3.0 rebuilt and held to its hash, sign-off command with the frozen table, ...
+
+The clone's DEF of run ``release_3_1`` is 72a3ee0d, the working tree's.
+
