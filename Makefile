@@ -22,6 +22,8 @@ LAYOUT_DIR := $(RUN_DIR)/layout
 # sources and synthesis settings in a smaller die with its own floorplan (compact/compact.mk).
 # Release 3.1 (RELEASE=3.1, run release_3_1) is a metal-only ECO of release 3.0's routed layout on its
 # spare cells: release 3.0's sources with the patches in compact_eco/ (compact_eco/compact_eco.mk).
+# Release 4.0 (RELEASE=4.0, run release_4_0) is the compact block's power recovery: release 3.1's
+# sources with the patches in low_power/, laid out afresh in the compact die (low_power/low_power.mk).
 RELEASE ?= 1.1
 FLOW_GRADE_SETTINGS :=
 BASE_RUN := release
@@ -29,14 +31,17 @@ ECO_RUN := release_1_1
 GRADE_RUN := release_2_0
 COMPACT_RUN := release_3_0
 COMPACT_ECO_RUN := release_3_1
+LOW_POWER_RUN := release_4_0
 ECO_SRC := $(BUILD_DIR)/eco/src
 GRADE_SRC := $(BUILD_DIR)/grade_1000/src
 COMPACT_ECO_SRC := $(BUILD_DIR)/compact_eco/src
+LOW_POWER_SRC := $(BUILD_DIR)/low_power/src
 SIGNOFF_CONFIG.1.0 := signoff/kumasi_tsq.toml
 SIGNOFF_CONFIG.1.1 := signoff/kumasi_tsq_1_1.toml
 SIGNOFF_CONFIG.2.0 := signoff/kumasi_tsq_1000.toml
 SIGNOFF_CONFIG.3.0 := signoff/kumasi_tsq_1000_compact.toml
 SIGNOFF_CONFIG.3.1 := signoff/kumasi_tsq_3_1.toml
+SIGNOFF_CONFIG.4.0 := signoff/kumasi_tsq_1000_lp.toml
 ifeq ($(RELEASE),1.0)
 SRC_ROOT := .
 RTL_LIST := rtl/files.f
@@ -60,8 +65,14 @@ RTL_LIST := $(COMPACT_ECO_SRC)/files.f
 SYNTH_SETTINGS := tools/synth_1000.tcl
 FLOW_GRADE_SETTINGS := $(CURDIR)/compact/flow.tcl
 COMPACT_SETTINGS := grade_1000/flow.tcl compact/pins.def
+else ifeq ($(RELEASE),4.0)
+SRC_ROOT := $(LOW_POWER_SRC)
+RTL_LIST := $(LOW_POWER_SRC)/files.f
+SYNTH_SETTINGS := tools/synth_1000.tcl
+FLOW_GRADE_SETTINGS := $(CURDIR)/low_power/flow.tcl
+COMPACT_SETTINGS := grade_1000/flow.tcl compact/flow.tcl compact/pins.def
 else
-$(error RELEASE is 1.0, 1.1, 2.0, 3.0 or 3.1, not $(RELEASE))
+$(error RELEASE is 1.0, 1.1, 2.0, 3.0, 3.1 or 4.0, not $(RELEASE))
 endif
 SIGNOFF_CONFIG := $(SIGNOFF_CONFIG.$(RELEASE))
 
@@ -336,3 +347,4 @@ include eco/eco.mk
 include grade_1000/grade.mk
 include compact/compact.mk
 include compact_eco/compact_eco.mk
+include low_power/low_power.mk

@@ -79,7 +79,20 @@ foreach inst [concat $root_cells $gates] {
         error "clock cell [plain_name $inst] is a [[$inst getMaster] getName], not an SLVT cell"
     }
 }
-puts "flow: [llength $root_cells] root cells, [llength $gates] clock gates, [llength $macros] SRAMs"
+
+# Set apart the gates that clock one SRAM each. Each stays beside its macro and takes the macro's
+# place on the SRAM tree, so that its delay stands in for the last buffer of the SRAM branch.
+set macro_gates {}
+set gate_of_macro [dict create]
+foreach inst $gates {
+    set loads [lmap iterm [[output_net $inst] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+        lappend macro_gates $inst
+        dict set gate_of_macro [[lindex $loads 0] getInst] $inst
+    }
+}
+set gates [lmap inst $gates { expr {$inst in $macro_gates ? [continue] : $inst} }]
+puts "flow: [llength $root_cells] root cells, [llength $gates] clock gates, [llength $macro_gates] SRAM gates, [llength $macros] SRAMs"
 
 # Size every clock gate up, since each drives the head of a tree of hundreds or thousands of registers
 foreach inst $gates {
@@ -134,9 +147,27 @@ foreach inst $gates index [lsearch -all $gates *] {
     $inst setLocation [expr {[lindex $centre 0] + int($radius * cos($angle))}] \
         [expr {[lindex $centre 1] + int($radius * sin($angle))}]
 }
+
+# Put each SRAM gate in the first free sites outside its macro, level with the macro's clock pin
+foreach inst $macro_gates {
+    set macro [[lindex [lmap iterm [[output_net $inst] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0] getInst]
+    lassign [[$macro findITerm clk] getAvgXY] found pin_x pin_y
+    set box [$macro getBBox]
+    set width [[$inst getMaster] getWidth]
+    if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+        set x [expr {[$box xMin] - $width - int($macro_gate_gap * $dbu)}]
+    } else {
+        set x [expr {[$box xMax] + int($macro_gate_gap * $dbu)}]
+    }
+    $inst setLocation $x [expr {$pin_y - [[$inst getMaster] getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+}
 detailed_placement
-foreach inst [concat $root_cells $gates] {
+foreach inst [concat $root_cells $gates $macro_gates] {
     $inst setPlacementStatus FIRM
+}
+foreach inst $macro_gates {
+    puts [format "flow: SRAM gate %s at %.2f %.2f" [plain_name $inst] {*}[microns [centre_of $inst]]]
 }
 puts [format "flow: clock root at %.2f %.2f" {*}[microns $centre]]
 
@@ -223,6 +254,9 @@ if {[info exists macro_plan]} {
 }
 foreach inst $macros {
     set iterm [$inst findITerm clk]
+    if {[dict exists $gate_of_macro $inst]} {
+        set iterm [[dict get $gate_of_macro $inst] findITerm CLK]
+    }
     regexp {(u_[a-z_0-9]+)/u_macro$} [plain_name $inst] -> wrapper
     dict lappend srams_on [list [$iterm getNet] $column_of($wrapper)] $iterm
 }
@@ -255,7 +289,16 @@ foreach {domain name} $clock_muxes {
 foreach inst $gates {
     lappend tree_nets [[output_net $inst] getName]
 }
-lappend tree_nets {*}$sram_nets
+# An SRAM net that feeds only SRAM gates gets no tree: its buffer drives the gates, whose delay
+# takes the place of the tree's leaf buffer, so the macros keep their lead on the registers.
+foreach name $sram_nets {
+    set loads [lmap iterm [[$block findNet $name] getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }]
+    if {[llength $macro_gates] && [llength [lmap inst $loads { expr {$inst in $macro_gates ? [continue] : $inst} }]] == 0} {
+        puts "flow: $name drives [llength $loads] SRAM gates without a tree"
+        continue
+    }
+    lappend tree_nets $name
+}
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -max_skew $clock_max_skew -max_slew $clock_max_slew \
     -sink_clustering_size $clock_sink_cluster
@@ -266,14 +309,15 @@ dict for {inst net} $heads {
     [$inst findITerm [expr {$inst in $gates ? "CLK" : "A"}]] connect $net
 }
 
-# The sinks of a clock net, through the buffers of its tree
+# The sinks of a clock net, through the buffers of its tree and the SRAM gates
 proc tree_sinks {net} {
-    global root_cells
+    global root_cells macro_gates
     set sinks {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]] && $inst ni $root_cells} {
+        if {([regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]] && $inst ni $root_cells)
+            || ($inst in $macro_gates && [[$iterm getMTerm] getName] eq "CLK")} {
             set next [output_net $inst]
             if {$next ne "NULL"} {
                 lappend sinks {*}[tree_sinks $next]
@@ -414,7 +458,7 @@ proc tree_cells {net} {
 }
 
 # Keep every cell of the clock network as it stands, so that later repair leaves the balance alone
-set network [concat $root_cells $gates $sram_buffers $added_cells]
+set network [concat $root_cells $gates $macro_gates $sram_buffers $added_cells]
 foreach branch $branches {
     lappend network {*}[tree_cells [lindex $branch 3]]
 }

@@ -8,6 +8,9 @@ set path_class_order {
     bounded "set_max_delay bounds (ring and reset crossings)"
     port "port paths: a block input or output at one end"
     crossing "divided-clock crossings: launched and captured on different clocks of clk_core, clk_link, clk_pkt"
+    macro_gate "enables of the SRAMs' own clock gates (u_*/u_gate), checked at the gate's clock pin"
+    tag_gate "enables of the per-tag state's group clock gates (u_tag_alloc/g_group)"
+    gate "enables of the other clock gates"
     counters "the counters' read-modify-write into a counter macro"
     macro_read "macro read: launched by an SRAM (its instance u_macro)"
     macro_write "macro write: captured by an SRAM, other than the counters' read-modify-write"
@@ -32,6 +35,11 @@ proc path_class {end} {
         set from [get_name $launch]
         set to [get_name $capture]
         if {$from ne $to && $from in $core_clocks && $to in $core_clocks} { return crossing }
+    }
+    if {[string match */ENA $stop] || [string match */SE $stop]} {
+        if {[regexp {^u_tag_alloc/g_group} $stop]} { return tag_gate }
+        if {[regexp {^(u_counters/)?u_(tag_ctx|retained|log|rob|profile|counter)[0-9]*/u_gate/} $stop]} { return macro_gate }
+        return gate
     }
     if {[string match u_counters/* $start] && [string match u_counters/u_counter*/u_macro/* $stop]} { return counters }
     if {[string match */u_macro/* $start]} { return macro_read }
