@@ -29,3 +29,12 @@ check-low-power-sources: $(LOW_POWER_SRC)/files.f
 ifeq ($(RELEASE),4.0)
 $(SYNTH_DIR)/kumasi_tsq.v: | check-low-power-sources
 endif
+
+# Power analysis and the strict read data watch
+include low_power/power.mk
+include low_power/bench.mk
+
+ifeq ($(RELEASE),4.0)
+BENCH_CHECKS += tag-watch read-watch
+PORT_DOC_DIR := $(BUILD_DIR)/$(LOW_POWER_RUN)/port_timing_doc
+endif

@@ -42,7 +42,8 @@ EFFECT_PERIOD_NS ?= 1
 EFFECT_OUT ?= $(POWER_DIR)/model_effect_$(subst .,_,$(EFFECT_RELEASE))
 
 power-model-effect:
-	@test -f $(EFFECT_SOURCE_ROOT)/tb/tsq_tb.sv || { echo "power-model-effect: FAIL no bench under $(EFFECT_SOURCE_ROOT)"; exit 1; }
+	@test -f $(EFFECT_SOURCE_ROOT)/tb/tsq_tb.sv \
+		|| { echo "power-model-effect: FAIL no bench under $(EFFECT_SOURCE_ROOT)"; exit 1; }
 	@mkdir -p $(EFFECT_OUT)
 	python3 scripts/held_models.py --out-dir $(EFFECT_OUT)/held_models
 	@failed=""; for models in locked held; do \

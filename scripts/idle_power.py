@@ -6,6 +6,7 @@ import re
 import shlex
 import subprocess
 import sys
+import tomllib
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import cell_models
@@ -15,13 +16,40 @@ FIGURE = re.compile(r"^FIGURE (\S+) (-?\d+)")
 FIELD = re.compile(r"\((T0|T1|TX|TC|IG) (\d+)\)")
 TIME_UNITS = {"s": 1.0, "ms": 1e-3, "us": 1e-6, "ns": 1e-9, "ps": 1e-12, "fs": 1e-15}
 WINDOWS = ("sustained", "idle")
+MACRO_INSTANCE = re.compile(r"^\s*(fakeram\w*)\s+\S+\s*\(", re.MULTILINE)
 
 
-def bench_sources(netlist, models, source_root):
-    return [models, netlist,
-            *sorted(os.path.join(ROOT, "models", name) for name in os.listdir(os.path.join(ROOT, "models"))),
+def model_files(macro_models=None):
+    """The project's models, with those of macro_models in place of the macro models of the same name"""
+    models = {name: os.path.join(ROOT, "models", name) for name in os.listdir(os.path.join(ROOT, "models"))}
+    if macro_models:
+        replaced = sorted(name for name in os.listdir(macro_models) if name.startswith("fakeram"))
+        wanted = sorted(name for name in models if name.startswith("fakeram"))
+        if replaced != wanted:
+            raise LookupError(f"{macro_models} holds {', '.join(replaced) or 'no models'}, "
+                              f"not the macro models {', '.join(wanted)}")
+        models.update((name, os.path.join(macro_models, name)) for name in replaced)
+    return [models[name] for name in sorted(models)]
+
+
+def bench_sources(netlist, models, source_root, macro_models=None):
+    return [models, netlist, *model_files(macro_models),
             os.path.join(source_root, "rtl/tsq_pkg.sv"), os.path.join(source_root, "tb/tsq_tb_ref.sv"),
             os.path.join(source_root, "tb/tsq_tb.sv"), os.path.join(ROOT, "tests/power/power_bind.sv")]
+
+
+def macro_limits(netlist, limits):
+    """Macro power that sign-off adds for each macro of the netlist, from the limits' [power] macro_mw"""
+    with open(limits, "rb") as text:
+        per_cell = tomllib.load(text).get("power", {}).get("macro_mw")
+    if not isinstance(per_cell, dict) or not per_cell:
+        raise LookupError(f"{limits} has no [power] macro_mw")
+    with open(netlist) as text:
+        cells = MACRO_INSTANCE.findall(text.read())
+    unknown = sorted(set(cells) - per_cell.keys())
+    if unknown:
+        raise LookupError(f"{limits} gives no macro power for {', '.join(unknown)}")
+    return len(cells), sum(float(per_cell[cell]) for cell in cells)
 
 
 def simulate(simulator, sources, log_path, extra):
@@ -87,8 +115,10 @@ def window_power(engine, env, log_path):
 
 
 def read_power_log(log_path):
-    """Group totals in watts, annotated instance pins and unannotated instance pins"""
+    """Group totals in watts, annotated instance pins, unannotated instance pins, and each group's
+    internal, switching, leakage and total power"""
     groups = {}
+    columns = {}
     annotated = 0
     unannotated = 0
     listing = False
@@ -102,11 +132,12 @@ def read_power_log(log_path):
                 unannotated += "/" in fields[0]
             elif len(fields) >= 5 and fields[0] in ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total"):
                 groups[fields[0]] = float(fields[4])
+                columns[fields[0]] = tuple(float(field) for field in fields[1:5])
                 listing = False
             elif len(fields) == 2 and fields[1].isdigit() and re.fullmatch(r"[a-z_]+", fields[0]):
                 if fields[0] != "unannotated":
                     annotated += int(fields[1])
-    return groups, annotated, unannotated
+    return groups, annotated, unannotated, columns
 
 
 def main():
@@ -128,14 +159,28 @@ def main():
     parser.add_argument("--period-ns", default="1.25", help="the bench's core period, the grade's clock")
     parser.add_argument("--max-ratio-pct", type=float, default=15.0)
     parser.add_argument("--min-annotated-pct", type=float, default=95.0)
+    parser.add_argument("--macro-models", help="folder of macro models to simulate in place of those in models/")
+    parser.add_argument("--limits", help="sign-off limits whose [power] macro_mw is added for each macro")
     args = parser.parse_args()
 
     # Check the inputs
     for label, path in (("netlist", args.netlist), ("DEF", args.def_file), ("SPEF", args.spef), ("SDC", args.sdc),
-                        ("sustained SAIF", args.sustained_saif), ("idle SAIF", args.idle_saif)):
+                        ("sustained SAIF", args.sustained_saif), ("idle SAIF", args.idle_saif),
+                        ("limits file", args.limits)):
         if path and not os.path.isfile(path):
             print(f"idle_power: FAIL no {label} at {path}")
             return 1
+    if args.macro_models and not os.path.isdir(args.macro_models):
+        print(f"idle_power: FAIL no macro model folder at {args.macro_models}")
+        return 1
+    macro_count, limits_mw = 0, None
+    if args.limits:
+        try:
+            macro_count, limits_mw = macro_limits(args.netlist, args.limits)
+        except (LookupError, ValueError, tomllib.TOMLDecodeError) as error:
+            print(f"idle_power: FAIL {error}")
+            return 1
+        print(f"idle_power: limits' macro power {limits_mw:.3f} mW over {macro_count} macros, from {args.limits}")
     if not args.engine:
         print("idle_power: FAIL no power engine command (POWER_RUN is set in tools/tools.mk)")
         return 1
@@ -156,7 +201,14 @@ def main():
         except (LookupError, ValueError) as error:
             print(f"idle_power: FAIL {error}")
             return 1
-        sources = bench_sources(netlist, models, os.path.abspath(args.source_root))
+        try:
+            macro_models = os.path.abspath(args.macro_models) if args.macro_models else None
+            sources = bench_sources(netlist, models, os.path.abspath(args.source_root), macro_models)
+        except LookupError as error:
+            print(f"idle_power: FAIL {error}")
+            return 1
+        if args.macro_models:
+            print(f"idle_power: macro models from {args.macro_models} in place of those in models/")
         log_path = os.path.join(out_dir, "workload.log")
         print(f"idle_power: simulating the workload on {netlist}, log in {log_path}")
         print("idle_power: note: the bench sees scan_out held at 0, because the stitched chains drive it")
@@ -182,6 +234,8 @@ def main():
             if code != 0 or verdict is None or not verdict.startswith("power_window"):
                 print(f"idle_power: FAIL the {window} window run ended with {verdict} (exit {code})")
                 return 1
+    elif args.macro_models:
+        print(f"idle_power: note: {args.macro_models} is not used, as both windows' activity is given")
 
     # Turn each window's SAIF into a table of net activity
     tables = {}
@@ -219,11 +273,12 @@ def main():
         print(f"idle_power: computing {window} power, log in {log_path}")
         runs[window] = (*window_power(args.engine, env, log_path), log_path)
     power = {}
+    with_macros = {}
     failures = []
     for window, (process, log, log_path) in runs.items():
         code = process.wait()
         log.close()
-        groups, annotated, unannotated = read_power_log(log_path)
+        groups, annotated, unannotated, columns = read_power_log(log_path)
         if code != 0 or "Total" not in groups:
             failures.append(f"the {window} power run failed (exit {code})")
             continue
@@ -236,6 +291,22 @@ def main():
         print(f"FIGURE {window}_annotated_pct {share:.1f}")
         if share < args.min_annotated_pct:
             failures.append(f"{window}: {share:.1f}% of pins annotated, below {args.min_annotated_pct}%")
+
+        # Report the macros beside the cells
+        if "Macro" not in columns:
+            failures.append(f"the {window} power log has no Macro row")
+            continue
+        internal, switching, leakage, liberty = (value * 1e3 for value in columns["Macro"])
+        with_macros[window] = power[window] + liberty + (limits_mw or 0.0)
+        print(f"idle_power: {window}: macros' Liberty power {liberty:.3f} mW (internal {internal:.3f}, "
+              f"switching {switching:.3f}, leakage {leakage:.3f})")
+        print(f"FIGURE {window}_macro_liberty_mw {liberty:.3f}")
+        if limits_mw is None:
+            print(f"idle_power: {window}: limits' macro power not added, as no limits file was given")
+        else:
+            print(f"idle_power: {window}: limits' macro power {limits_mw:.3f} mW over {macro_count} macros")
+            print(f"FIGURE {window}_macro_limits_mw {limits_mw:.3f}")
+        print(f"FIGURE {window}_with_macros_mw {with_macros[window]:.3f}")
     if len(power) == len(WINDOWS):
         ratio = 100.0 * power["idle"] / power["sustained"] if power["sustained"] > 0 else float("inf")
         print(f"FIGURE idle_power_mw {power['idle']:.3f}")
@@ -243,6 +314,10 @@ def main():
         print(f"FIGURE idle_ratio_pct {ratio:.1f}")
         if ratio > args.max_ratio_pct:
             failures.append(f"idle power is {ratio:.1f}% of sustained, above {args.max_ratio_pct}%")
+
+        # The ratio with the macros is reported beside the cells' ratio, and never checked
+        if len(with_macros) == len(WINDOWS) and with_macros["sustained"] > 0:
+            print(f"FIGURE idle_ratio_with_macros_pct {100.0 * with_macros['idle'] / with_macros['sustained']:.1f}")
 
     for failure in failures:
         print(f"idle_power: FAIL {failure}")

@@ -110,3 +110,8 @@ fails = "bench"
 patch = "tests/faults/counter_gate_late.patch"
 build = "make low-power-sources RELEASE=4.0"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/tag_gate_no_defer.patch"
+build = "make low-power-sources RELEASE=4.0"
+fails = "bench"
