@@ -19,7 +19,11 @@ route, before the first routed layout of the outline. Rows M1 to M5 are the
 findings on the plan of release 3.1, the metal-only change of the compact
 outline's defaults, and rows E1 to E9 come from a review of that plan
 (``doc/compact_eco.rst``) and its scripts against the first trial patch of run
-``release_3_1``, which had been routed but not yet signed off.
+``release_3_1``, which had been routed but not yet signed off. Rows P1 to P4 are
+the findings on the plan of release 4.0, the power recovery of the compact
+block, and rows L1 to L8 come from a review of that plan
+(``doc/low_power.rst``) and its RTL patches against release 3.1's sign-off
+data, after synthesis and before the first layout of release 4.0.
 
 A serious finding loses or corrupts data, stops the block or misses a target,
 and each names a testbench run (``+test=NAME``), a model or a layout report
@@ -744,3 +748,113 @@ that fails without its fix. The status column gives the latest run of each check
        3.1, and the interface document its defaults by release.
      - the documents
      - written; no run covers capture patterns in this project
+   * - P1
+     - Per-tag gates open only at allocate, send, answer, tick and free. A tag
+       that is busy when ``rst_n`` is asserted keeps its busy, age and attempt
+       bits while the free list is refilled, times out during the drain,
+       completes at a stale reorder buffer index and sends a stale result.
+     - serious
+     - The enable of every new gate includes the core domain's synchronous
+       reset, so every gated register takes its reset value at each
+       ``rst_n`` and after power-up.
+     - ``reset_busy`` case in the ``resets`` run; the four-state reset check;
+       sign-off fault ``tag_gate_no_reset``
+     - STATUS_P1
+   * - P2
+     - The first plan timed the macro gate's enable to the falling edge. The
+       ICG checks it against the rising edge at its own clock pin, about
+       75 ps before the macro's.
+     - moderate
+     - The plan budgets the gate's delay and setup against the rising edge,
+       with the registered access decode as the fallback.
+     - setup of the ``macro_gate`` class at placement and at sign-off
+     - STATUS_P2
+   * - P3
+     - The macro models drive read data unknown after every edge without a
+       read, so part of a measured saving could be the model's.
+     - moderate
+     - Release 3.1 and release 4.0 are also measured with models whose read
+       data holds, and the power report gives the difference.
+     - ``make power-model-effect``; the power report
+     - STATUS_P3
+   * - P4
+     - Only the idle figure with the macros was named, which is always the
+       kinder one.
+     - minor
+     - The target stays idle standard-cell power at most 15% of the sustained
+       window, and the figure with the macros is reported beside it.
+     - the idle power check
+     - STATUS_P4
+   * - L1
+     - The SRAM gate sat on the SRAM tree in the macro's place, under the
+       tree's leaf buffer, so each macro clock would come one gate delay
+       (about 75 ps) later, against the 25 ps lead that the macros' 50 ps of
+       hold needs. Hundreds of hold cells would follow, and the clock report
+       looked only at registers.
+     - serious
+     - An SRAM net that feeds only SRAM gates gets no tree: its buffer
+       drives the gates straight, and the gate's delay takes the place of
+       the leaf buffer. The clock report also gives the macros' arrival.
+     - the tree stage's SRAM branch latencies against their aim; hold cells
+       on SRAM inputs against release 3.1's 1,087
+     - STATUS_L1
+   * - L2
+     - The power figure can fall without a real saving where the models'
+       unknown read data stops toggling, and no run measured release 4.0 with
+       holding models.
+     - moderate
+     - Each release is measured with both models by the project's own window
+       power run, and the report states the effect.
+     - ``make power-model-effect`` on releases 3.1 and 4.0
+     - STATUS_L2
+   * - L3
+     - No run makes a deferral, so a group enable without its deferral term
+       passed all 17 bench runs.
+     - moderate
+     - A case resets the link just after a first answer that chains, and
+       checks the deferred second request after the release.
+     - ``link_defer`` case in the ``resets`` run; sign-off fault
+       ``tag_gate_no_defer``
+     - STATUS_L3
+   * - L4
+     - The expected total was 85.9 mW, a margin of 4.1 mW and not about 5,
+       and the clock network was given as 7.67, 7.29 and 7.27 mW.
+     - minor
+     - The plan gives the total and margin, with the clock network as
+       sign-off's group.
+     - the plan
+     - corrected in the plan
+   * - L5
+     - The planted faults and the bench additions were not yet in the
+       sign-off configuration.
+     - moderate
+     - Four faults are planted in ``kumasi_tsq_1000_lp`` and the bench patch
+       is committed with the sources.
+     - sign-off ``faults``
+     - STATUS_L5
+   * - L6
+     - A gated macro's read data holds, so a capture one cycle late passes
+       with the locked models when the next cycle has no access.
+     - moderate
+     - The read watch runs the bench with strict model copies whose read
+       data is unknown from the first ungated edge after a read. The capture
+       logic itself is release 3.1's, unchanged.
+     - ``make read-watch`` in the bench checks (a counter capture moved one
+       cycle late fails it)
+     - STATUS_L6
+   * - L7
+     - The enable slacks in the plan were release 3.0's, and the group gates
+       had no fallback.
+     - minor
+     - The enables are timed by class at every stage. A group enable that
+       cannot meet is split by event so that each term comes from a register.
+     - ``macro_gate`` and ``tag_gate`` classes in the stage reports
+     - STATUS_L7
+   * - L8
+     - The 16 group gates join the ring of gates at the die centre, sized up
+       to ICGx4.
+     - minor
+     - Kept: each group gate drives 320 registers, and the ring keeps their
+       clock pins next to the root.
+     - group tree latencies at the tree stage; density by region
+     - STATUS_L8

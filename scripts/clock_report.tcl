@@ -63,7 +63,7 @@ if {[file exists $spef]} {
 # Find the registers of each tree by walking down from its mux, through buffers and gates
 set block [ord::get_db_block]
 proc walk {net domain} {
-    global register_domain
+    global register_domain sram_domain
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
@@ -76,10 +76,13 @@ proc walk {net domain} {
             }
         } elseif {[regexp {^(SDF|DFF)} $master]} {
             dict set register_domain [string map {\\/ / \\[ [ \\] ]} [$inst getName]] $domain
+        } elseif {[[$inst getMaster] isBlock]} {
+            dict set sram_domain [string map {\\/ / \\[ [ \\] ]} [$inst getName]] $domain
         }
     }
 }
 set register_domain {}
+set sram_domain {}
 foreach {domain name} $clock_muxes {
     set mux [$block findInst $name]
     if {$mux eq "NULL"} {
@@ -131,6 +134,33 @@ foreach mode {func scan} {
         figure clock_${corner}_${mode}_${domain}_mean_ps [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] ""
         figure clock_${corner}_${mode}_${domain}_skew_ps $skew [dict get $limits skew]
     }
+}
+
+# Arrival at the SRAMs' clock pins against the core registers. The SRAMs are meant to lead the
+# registers, since each of their inputs needs about 50 ps of hold.
+if {[dict size $sram_domain] == 0} {
+    error "clock report: the core tree reaches no SRAM"
+}
+puts "clock report: [dict size $sram_domain] SRAMs on the core tree"
+foreach mode {func scan} {
+    set values {}
+    dict for {sram domain} $sram_domain {
+        set pin [get_pins [string map {[ \\[ ] \\]} $sram]/clk]
+        with_output_to_variable text { report_arrival -scene ${mode}_$corner -digits 3 $pin }
+        if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+            error "clock report: no rising clock arrival at $sram/clk in $mode"
+        }
+        lappend values [expr {($early + $late) / 2}]
+    }
+    set core {}
+    dict for {register domain} $register_domain {
+        if {$domain eq "core"} {
+            lappend core [dict get $latencies $mode $register]
+        }
+    }
+    set sram_mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    figure clock_${corner}_${mode}_sram_insertion_ps [tcl::mathfunc::max {*}$values] [dict get $limits core_insertion]
+    figure clock_${corner}_${mode}_sram_lead_ps [expr {[tcl::mathop::+ {*}$core] / [llength $core] - $sram_mean}] ""
 }
 
 # The register pairs of every synchronous crossing, from the functional paths between the clocks
