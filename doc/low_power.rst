@@ -86,49 +86,77 @@ almost as much when the block is idle. The share of cycles in which each macro i
      -
      - 20.5
 
-The standard cells take 28.31 mW. By unit, from the instance table, where a cell counts for a unit
-only if its name carries the unit's instance (registers and the units' own gates keep their names,
-most logic and every buffer that the layout added do not):
+The standard cells take 28.31 mW. ``make power-breakdown`` (``scripts/power_breakdown.py``) splits
+sign-off's instance table by unit. A cell keeps the unit in its name where it has one, a cell that
+the tools named takes the unit of the cells it drives (or else of those that drive it), and a cell
+whose neighbours lie in several units is counted as shared. Each macro's unit holds the macro and
+the logic that its wrapper's nets reach.
 
-.. list-table:: Release 3.1's standard cells by unit (mW)
+.. list-table:: Release 3.1 by unit, Liberty power (mW)
    :header-rows: 1
 
    * - Unit
      - Cells
+     - Registers
+     - Macros
      - mW
-     - Largest part
-   * - Flat-named logic and hold buffers, not attributed to a unit
-     - 64,681
-     - 8.15
-     -
-   * - Clock trees (buffers and inverters)
-     - 741
-     - 7.29
-     - clock net switching, 4.00
    * - ``u_tag_alloc``
+     - 32,464
      - 5,986
-     - 6.95
-     - per-tag state, 5.86
-   * - ``u_issue``
-     - 2,771
-     - 1.48
-     - issue queue, 0.57
+     - 0
+     - 11.16
+   * - ``u_counters``
+     - 1,265
+     - 225
+     - 2
+     - 6.37
    * - ``u_builder``
-     - 1,566
-     - 1.20
-     - descriptor fields, 0.31
+     - 7,568
+     - 1,559
+     - 0
+     - 3.60
+   * - ``u_issue``
+     - 10,669
+     - 2,769
+     - 0
+     - 2.57
    * - ``u_matcher``
+     - 3,774
      - 624
-     - 0.98
-     - tag state read, 0.27
-   * - Every other unit (ports, reorder buffer control, counters, clocks, gates)
-     - 3,800
-     - 2.26
-     - link transmit word, 0.37
-   * - Total
-     - 80,213
-     - 28.31
-     -
+     - 0
+     - 2.27
+   * - ``u_framer``
+     - 5,975
+     - 385
+     - 0
+     - 1.83
+   * - The other twelve macros' units (request log, tag context, retained keys, reorder buffer, profile tables)
+     - 1,972
+     - 0
+     - 12
+     - 35.86
+   * - Every other unit (reorder buffer control, ports, chainer, clocks, gates)
+     - 12,001
+     - 3,165
+     - 0
+     - 3.37
+   * - Shared logic and shared clock network
+     - 3,713
+     - 0
+     - 0
+     - 1.79
+   * - Total (the 840 unused spare gates and ties take no power)
+     - 79,401
+     - 14,713
+     - 14
+     - 68.81
+
+The clock network is 7.67 mW (sign-off's clock class: 817 buffers, inverters and gates). By branch,
+the ungated core branch carries 207 registers, 18 gates and 12 of the 14 macros, whose 35.1 mW of
+sink power is the largest single share. The tag state's gate and its three quadrant copies carry
+5,616 registers, with 3.18 mW in their clock cells and 6.60 mW in their registers, and stay open
+whenever a tag is busy. The counters' gate carries the other two macros and is open almost every
+cycle at full load.
 
 The per-tag state of ``u_tag_alloc`` is 5,120 flops: the send stamps (2,048 bits, 2.27 mW), the
 generations (1,024 bits, 1.14 mW), the attempt counts (512 bits, 0.62 mW) and six flags of 256 bits
@@ -174,9 +202,9 @@ power run before the next is added.
      - leakage is 1.85 mW in all
      - under 0.5; not planned
 
-Measures 1 and 2 together are expected to bring the block from 111.94 mW to about 85 mW, which
-leaves about 5 mW of margin under the goal for the gates' own power, for a larger clock tree and
-for the error of the estimate.
+Measures 1 and 2 together are expected to bring the block from 111.94 mW to about 85.9 mW
+(111.94 - 20.2 - 5.8), which leaves 4.1 mW under the goal for any hold cells and larger clock tree
+that the gates bring, and for the error of the estimate.
 
 Macro clock gates
 ~~~~~~~~~~~~~~~~~

@@ -62,10 +62,12 @@ power-model-effect:
 
 # Release 4.0 beside release 3.1, with the models' effect measured on EFFECT_RELEASE
 REPORT_OUT ?= $(POWER_DIR)/report
+REPORT_EFFECTS ?= 3.1 4.0
 
 power-report:
 	$(call power_breakdown,$(POWER_SIGNOFF.3.1),$(POWER_FINAL.3.1)/kumasi_tsq.v,$(POWER_LIMITS.3.1),$(POWER_DIR)/breakdown_3_1)
 	$(call power_breakdown,$(POWER_SIGNOFF.4.0),$(POWER_FINAL.4.0)/kumasi_tsq.v,$(POWER_LIMITS.4.0),$(POWER_DIR)/breakdown_4_0)
 	python3 scripts/power_report.py --before 3.1 $(POWER_DIR)/breakdown_3_1/power_breakdown.json \
 		--after 4.0 $(POWER_DIR)/breakdown_4_0/power_breakdown.json \
-		--model-effect $(EFFECT_RELEASE) $(EFFECT_OUT)/locked.log $(EFFECT_OUT)/held.log --out-dir $(REPORT_OUT)
+		$(foreach release,$(REPORT_EFFECTS),--model-effect $(release) $(POWER_DIR)/model_effect_$(subst .,_,$(release))/locked.log \
+			$(POWER_DIR)/model_effect_$(subst .,_,$(release))/held.log) --out-dir $(REPORT_OUT)

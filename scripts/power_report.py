@@ -139,9 +139,20 @@ def report(before_label, before, after_label, after, effects):
                                                 "held": held["figures"]["idle_ratio_pct"]},
                              "idle_ratio_with_macros_pct": {"locked": locked["figures"]["idle_ratio_with_macros_pct"],
                                                             "held": held["figures"]["idle_ratio_with_macros_pct"]}})
+    # Split the saving into what both models agree on and what the locked models alone add
+    saving = None
+    by_label = {effect["release"]: effect for effect in model_effect}
+    if before_label in by_label and after_label in by_label:
+        totals = {label: {entry["figure"]: entry for entry in by_label[label]["rows"]}["sustained_with_macros_mw"]
+                  for label in (before_label, after_label)}
+        locked = totals[before_label]["locked_mw"] - totals[after_label]["locked_mw"]
+        held = totals[before_label]["held_mw"] - totals[after_label]["held_mw"]
+        saving = {"signoff_mw": before["figures"]["power_mw"] - after["figures"]["power_mw"],
+                  "locked_mw": locked, "held_mw": held, "model_part_mw": locked - held}
     return {"before": {"label": before_label, "release": before["release"], "power_mw": before["figures"]["power_mw"]},
             "after": {"label": after_label, "release": after["release"], "power_mw": after["figures"]["power_mw"]},
-            "goal_mw": goal, "groups": groups, "classes": classes, "units": units, "model_effect": model_effect}
+            "goal_mw": goal, "groups": groups, "classes": classes, "units": units, "model_effect": model_effect,
+            "saving": saving}
 
 
 def write_text(result):
@@ -178,6 +189,12 @@ def write_text(result):
             locked, held = effect[name]["locked"], effect[name]["held"]
             table.append([title, cell(locked, 1), cell(held, 1), cell(held - locked, 1)])
         parts.append(rst_table(["Quantity", "Locked models (mW)", "Held models (mW)", "Effect (mW)"], table))
+    saving = result.get("saving")
+    if saving is not None:
+        parts.append(f"Sign-off's saving is {saving['signoff_mw']:.2f} mW. The project's own run measures "
+                     f"{saving['locked_mw']:.2f} mW with the locked models and {saving['held_mw']:.2f} mW with "
+                     f"models whose read data holds, so {saving['model_part_mw']:.2f} mW of the measured saving "
+                     f"is the models' effect and the rest is real.")
     return "\n\n".join(parts) + "\n"
 
 
@@ -219,6 +236,9 @@ def main():
     for effect in result["model_effect"]:
         total = next(row for row in effect["rows"] if row["figure"] == "sustained_with_macros_mw")
         print(f"FIGURE model_effect_{effect['release'].replace('.', '_')}_mw {total['effect_mw']:.3f}")
+    if result["saving"] is not None:
+        print(f"FIGURE saving_signoff_mw {result['saving']['signoff_mw']:.3f}")
+        print(f"FIGURE saving_model_part_mw {result['saving']['model_part_mw']:.3f}")
     print("power_report: PASS")
     return 0
 
