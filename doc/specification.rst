@@ -1301,6 +1301,67 @@ again within 160 ticks of its last send, in a run where 128 ticks would let it
 be taken sooner. The sign-off configuration plants 52, and separately 128, in
 the package of release 3.1's sources, and each must fail the testbench.
 
+Release 4.0
+-----------
+
+Release 4.0 is the compact block of release 3.1 at lower power (run
+``release_4_0``, ``make signoff RELEASE=4.0`` against
+``signoff/kumasi_tsq_1000_lp.toml``). Its function in core cycles, its
+defaults (``TIMEOUT`` 64 and ``DRAIN_LIMIT`` 160 ticks), its ports, pins, die
+and macros are release 3.1's, and every target of release 3.0 stands. The goal
+is at most 90 mW on the sign-off workload, against 111.94 mW for release 3.1.
+The plan, the breakdown of release 3.1's power and the reason for each
+measure are in ``doc/low_power.rst``.
+
+Clock gates added
+~~~~~~~~~~~~~~~~~
+
+Thirty gates of the project's kind (``tsq_clock_gate``, an ICG whose test
+enable is ``scan_en``) are added. In scan shift each one is open, as every
+other gate is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gates
+     - Clock
+     - Enable
+     - Reason
+   * - One in each SRAM wrapper (14), ``u_*/u_gate``
+     - ``core_clk``
+     - the macro's ``ce_in``
+     - each macro's Liberty charges 1.345 pJ on every clock edge, ``ce_in``
+       high or not, which was 37.8 mW at full load
+   * - One for each group of 16 tags (16), ``u_tag_alloc/g_group[G].u_gate``
+     - ``core_clk``
+     - ``phase_valid & (rst | (tag_busy & hit))``, where ``hit`` is an
+       allocation, send, deferral or matcher update of a tag of the group,
+       the group's sweep, or a picker's clear in the group
+     - the 5,120 per-tag flops were clocked every cycle while any tag was
+       busy, 5.9 mW with their share of the tree
+
+A macro does nothing in a cycle with ``ce_in`` low, and every write of the
+per-tag state is conditioned on one of the group's hits, so neither kind of
+gate changes what the registers and macros hold. A gated macro's read data
+holds until its next access instead of going unknown. The reset term opens
+every group in each reset cycle, so every tag takes its reset value at every
+``rst_n`` and after power-up.
+
+Testbench of release 4.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.1's testbench runs whole. Release 4.0's additions
+(``low_power/tb.patch``) run inside the existing runs: a mid-traffic ``rst_n``
+with 130 tags busy (``resets``), link resets just after a first answer that
+chains, so that the second request is deferred (``resets``), results, profile
+rows and counters read with idle cycles between them (``mixed`` and
+``ring``). The sign-off configuration plants four faults that the testbench
+must catch: the group gates without the reset term, without the deferral
+term, and the profile tables' and counter macros' gates enabled one cycle
+late. The read watch (``make read-watch``, outside sign-off) runs the
+testbench with copies of the macro models whose read data is unknown from the
+first ungated edge after a read, so that a capture one cycle late fails.
+
 Known risks
 -----------
 
