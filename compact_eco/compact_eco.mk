@@ -43,6 +43,12 @@ check-compact-base:
 	@echo "check-compact-base: $(COMPACT_BASE_FINAL)/kumasi_tsq.def against compact_eco/release_3_0.sha256"
 	@cd $(COMPACT_BASE_FINAL) && sha256sum --check --strict $(CURDIR)/compact_eco/release_3_0.sha256
 
+# The GDS files of releases 3.0 and 3.1, written with fixed dates, against their committed hashes
+.PHONY: check-gds-hashes
+check-gds-hashes:
+	@cd $(COMPACT_BASE_FINAL) && sha256sum --check --strict $(CURDIR)/compact_eco/release_3_0_gds.sha256
+	@cd $(BUILD_DIR)/$(COMPACT_ECO_RUN)/final && sha256sum --check --strict $(CURDIR)/compact_eco/release_3_1_gds.sha256
+
 # Cell and macro views that the netlist scripts read
 COMPACT_ECO_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(foreach macro,fakeram_256x64 fakeram_256x128 fakeram7_64x256 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
@@ -96,8 +102,8 @@ endif
 -include compact_eco/masks.mk
 
 # Sign-off of release 3.1: release 3.0 rebuilt and held to its hash, the patch, the sign-off
-# command with the frozen table, the mask comparison, the spare record and patch picture, and every
-# report and check of release 3.0 on the patched layout
+# command with the frozen table, the mask comparison, the spare record and patch picture, the reset
+# values of the routed netlist, and every report and check of release 3.0 on the patched layout
 .PHONY: signoff-3.1
 ECO31_FINAL = $(BUILD_DIR)/$(COMPACT_ECO_RUN)/final
 signoff-3.1:
@@ -109,6 +115,9 @@ signoff-3.1:
 	$(MAKE) --no-print-directory mask-compare RELEASE=3.1 || failed="$$failed mask-compare"; \
 	$(MAKE) --no-print-directory spare-record RELEASE=3.1 || failed="$$failed spare-record"; \
 	$(MAKE) --no-print-directory patch-picture-3.1 RELEASE=3.1 || failed="$$failed patch-picture"; \
+	$(MAKE) --no-print-directory reset-values RELEASE=3.1 RESET_VALUES_NETLIST=$(ECO31_FINAL)/kumasi_tsq.v \
+		|| failed="$$failed reset-values"; \
+	$(MAKE) --no-print-directory check-gds-hashes RELEASE=3.1 || failed="$$failed check-gds-hashes"; \
 	$(MAKE) --no-print-directory -o $(BUILD_DIR)/$(COMPACT_ECO_RUN)/layout/finish.odb clock-report \
 		RUN=$(COMPACT_ECO_RUN) RELEASE=3.1 || failed="$$failed clock-report"; \
 	$(MAKE) --no-print-directory -o $(BUILD_DIR)/$(COMPACT_ECO_RUN)/layout/finish.odb hold-report \
@@ -126,7 +135,7 @@ signoff-3.1:
 	$(MAKE) --no-print-directory handoff RUN=$(COMPACT_ECO_RUN) RELEASE=3.1 || failed="$$failed handoff"; \
 	$(MAKE) --no-print-directory handoff-check RUN=$(COMPACT_ECO_RUN) RELEASE=3.1 || failed="$$failed handoff-check"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL$$failed"; exit 1; fi; \
-	echo "signoff: PASS, release 3.1: release 3.0 rebuilt and held to its hash, sign-off command with the frozen table, mask comparison, spare record and patch picture, clock and hold reports, floorplan check, own checks, bench checks, exception list, port timing against sign-off, hand-off set and its check"
+	echo "signoff: PASS, release 3.1: release 3.0 rebuilt and held to its hash, both GDS files held to theirs, sign-off command with the frozen table, mask comparison, spare record and patch picture, reset values 64 and 160 in the routed netlist, clock and hold reports, floorplan check, own checks, bench checks, exception list, port timing against sign-off, hand-off set and its check"
 
 # The reset values that the routed netlist loads, against the times in ns of release 3.1: TIMEOUT
 # 1,024 ns and DRAIN_LIMIT 2,560 ns at 16 ns a tick

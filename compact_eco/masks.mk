@@ -43,8 +43,9 @@ $(COMPACT_ECO_FINAL)/patch_record.csv:
 $(COMPACT_ECO_FINAL)/spare_record.csv:
 	$(MAKE) --no-print-directory spare-record
 
-# Pictures of release 3.1, the whole die and the patch close up, with the used spares boxed and
-# the rerouted nets highlighted. The highlights are drawn only with the viewer running, off screen.
+# Pictures of release 3.1, the whole die and the patch close up, with the used spares numbered and
+# listed by name and kind, and the rerouted nets highlighted. The highlights are drawn only with the
+# viewer running, off screen.
 # Without -exit the viewer stays open after a script error and the run never ends, so it is also
 # cut off after 10 minutes.
 PATCH_PICTURE_DIR ?= $(COMPACT_ECO_FINAL)

@@ -91,8 +91,9 @@ set or a clear of the old value by one signal. That signal must be carried by
 a register's output through buffers and inverters alone, which rules out a net
 that matches the reset in every random state only because a rarely true term
 is ORed into it. It then takes the nearest spare group with the gates of each
-form and taps the reset copy whose pins lie nearest the gates, among the copies
-routed on M1 to M3.
+form and taps the reset copy whose driver lies nearest the gates that read it,
+counting one um for each load that the copy already drives. Only copies routed
+on M1 to M4 qualify, so that the new branches of the tap change no higher layer.
 
 .. list-table::
    :header-rows: 1
@@ -122,8 +123,12 @@ routed on M1 to M3.
      - ``spare_4_4`` (AO22x1)
      - 13.9 um
 
-The reset copy is ``net4226`` (two loads in release 3.0). The distances are
-from the register to the group, over the 17.28 by 14.40 um grid.
+The distances are from the register to the group, over the 17.28 by 14.40 um
+grid. The tapped reset copy is ``net4177``, driven by the INVx2
+``rebuffer4177`` beside group ``spare_5_4``. It has 16 loads in release 3.0 and
+23 after the patch. The first trial tapped ``net4226`` instead, an INVx1 44 to
+75 um from the gates, and 10 pins then broke the 320 ps slew limit (design
+review row E1).
 
 Layout stage
 ------------
@@ -138,11 +143,11 @@ new wires are held to M2 and M3 (M1 for pin access). The fill stays. The stage
 then checks the routing and antennas, and writes the finished layout and its
 netlist.
 
-The layers that change are M1, V1, M2, V2 and M3, and M4 and V3 where the old
-data net of ``timeout_ticks[2]`` ran on M4 into its register. The sign-off
-configuration's ``[frozen]`` table lists exactly these, keeps the base layers,
-ports, pins, pin order, outline, placement and clock tree, and the mask
-comparison of the two GDS files (``make mask-compare``) fails on a difference
+The layers that change are M1, V1, M2, V2 and M3, and M4 and V3 where old
+routes of the data net of ``timeout_ticks[2]`` and of ``net4177`` ran on M4.
+The sign-off configuration's ``[frozen]`` table lists exactly these, keeps the
+base layers, ports, pins, pin order, outline, placement and clock tree, and the
+mask comparison of the two GDS files (``make mask-compare``) fails on a difference
 on any other layer.
 
 Timing
@@ -150,8 +155,9 @@ Timing
 
 The new gates add one or two gate delays to paths that end at five
 configuration registers, which are written through the ring handshake and held
-otherwise. The reset copy adds one to three pins to a net of two. Hold on the
-changed paths can only grow. Should a changed path fail setup, slew or
+otherwise. The patch adds seven pins (four AO22 inputs and three NOR2 inputs)
+to the 16 loads of ``net4177``. Hold on the changed paths can only grow. Should
+a changed path fail setup, slew or
 capacitance, it is repaired with spare buffers (BUFx2) of nearby groups and
 rerouting only, in the same stage.
 

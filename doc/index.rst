@@ -22,4 +22,5 @@ channel of a packet processor, implemented in ASAP7.
    compact/link_timing
    compact/edge_timing
    compact_eco
+   low_power
    release

@@ -11,6 +11,38 @@ import klayout.db as db
 TOP = "kumasi_tsq"
 # The SRAM views of the kit are abstracts with no layout, so their cells stay empty.
 EMPTY_ALLOWED = re.compile(r"fakeram.*")
+# GDS record types: BGNLIB and BGNSTR carry a modification and an access date
+BGNLIB, ENDLIB, BGNSTR = 0x01, 0x04, 0x05
+
+
+def dated_records(path):
+    """Byte offsets of the BGNLIB and BGNSTR records of a GDS file whose dates are not all zero"""
+    data = Path(path).read_bytes()
+    dated = []
+    offset = 0
+    while offset + 4 <= len(data):
+        length = data[offset] << 8 | data[offset + 1]
+        record = data[offset + 2]
+        if length < 4:
+            raise ValueError(f"{path}: record of {length} bytes at byte {offset}")
+        if record == BGNLIB or record == BGNSTR:
+            if any(data[offset + 4:offset + length]):
+                dated.append(offset)
+        elif record == ENDLIB:
+            break
+        offset += length
+    return dated
+
+
+def write_stream(layout, path):
+    """Write a GDS file with zero dates, so that the same layout always gives the same bytes"""
+    options = db.SaveLayoutOptions()
+    options.format = "GDS2"
+    options.gds2_write_timestamps = False
+    layout.write(str(path), options)
+    dated = dated_records(path)
+    if dated:
+        sys.exit(f"gds: {path} has {len(dated)} dated BGNLIB or BGNSTR records, the first at byte {dated[0]}")
 
 
 def main():
@@ -61,8 +93,9 @@ def main():
     labels = sum(1 for index in stream.layer_indexes() for _ in stream.cell(TOP).shapes(index).each(db.Shapes.STexts))
     print(f"gds: {len(empty)} SRAM cells left as abstracts, {labels} pin labels in {TOP}")
 
-    stream.write(args.out)
-    print(f"gds: wrote {args.out}")
+    # Write zero dates in BGNLIB and BGNSTR, since the date of writing would change the file's hash
+    write_stream(stream, args.out)
+    print(f"gds: wrote {args.out} with zero dates")
 
 
 if __name__ == "__main__":
