@@ -906,3 +906,114 @@ tie cells stay in every group, so the gates left in the four used groups stay
 tied. For a later change, use the groups in the order of their distance from
 the logic, as in section Using the spare cells.
 
+
+Release 4.0
+-----------
+
+Release 4.0 (run ``release_4_0``) is the compact block of release 3.1 at lower
+power. Its ports, pins, pin order, die, macros, defaults and timing at the
+ports are release 3.1's, so the block drops into the same slot with the same
+constraints, and you see no change at the ports. Its cells and wires are new,
+so take the whole set of run ``release_4_0`` (``make handoff RUN=release_4_0
+RELEASE=4.0``, also written by ``make signoff RELEASE=4.0``).
+
+Power
+~~~~~
+
+Power is sign-off's figure on the ``workload`` run's sustained window
+(16,000 ns at full rate, every profile dependent) at the typical corner. It
+includes the power that the limits give each macro for the IR check
+(3.75 mW for each 256x128 macro and 1.875 mW for each smaller one, 43.125 mW
+in all), which does not depend on what the block does.
+
+.. list-table:: Power at full load (mW)
+   :header-rows: 1
+
+   * - Part
+     - Release 3.1
+     - Release 4.0
+   * - Macros' own power (clock edges, pins, leakage)
+     - 40.51
+     - 19.67
+   * - Registers
+     - 12.87
+     - 7.76
+   * - Clock trees and gates
+     - 7.67
+     - 5.30
+   * - Logic
+     - 7.77
+     - 7.79
+   * - Macros, the limits' power for the IR check
+     - 43.13
+     - 43.13
+   * - Total
+     - 111.94
+     - 83.64
+
+A macro now sees a clock edge only in a cycle that accesses it, so its power
+follows its access rate: about 72% of cycles for the request log and the tag
+context, 50% for the retained keys and the counters, and 25% for the profile
+tables and the reorder buffer at full load. The per-tag state of the 256 tags
+is clocked only in the cycles that update its group of 16 tags.
+
+.. list-table:: Power by clock branch at full load, release 4.0 (mW)
+   :header-rows: 1
+
+   * - Branch
+     - Gated by
+     - Clock cells
+     - Registers and macros
+   * - 14 SRAM gates, one for each macro
+     - the macro's access
+     - 0.12
+     - 19.67
+   * - 16 tag group gates
+     - an update of the group, or reset
+     - 0.86
+     - 0.77
+   * - The 19 other gated branches (ports, builder, issue, matcher, reorder
+       buffer, counters, configuration, the rest of the tag state)
+     - their own activity
+     - 3.59
+     - 6.51
+   * - Ungated roots and trunks
+     - none
+     - 0.73
+     - 0.49
+
+The figures come from ``make power-breakdown`` on sign-off's instance table of
+release 4.0's layout. When the block is idle, after the workload, its standard
+cells take 1.35 mW (7.0% of full load, against a limit of 15%), and 3.15 mW
+with the macros' leakage included, without the limits' macro power (``make
+idle-power`` on release 4.0's routed netlist).
+
+What changes for you
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 3.1
+     - Release 4.0
+   * - Power on the sign-off workload
+     - 111.94 mW
+     - 83.64 mW
+   * - Clock gates
+     - 19 in the RTL, three copies of the tag-state gate
+     - 49 in the RTL (a gate in each SRAM wrapper and 16 for the per-tag
+       state added). The tag-state gate now drives 496 registers and is no
+       longer copied.
+   * - Function, ports, defaults, ``ID``
+     - release 3.1's
+     - release 3.1's
+   * - Masks
+     - release 3.0's base layers
+     - all new
+
+Test patterns for scan capture must be made again from release 4.0's netlist.
+In scan shift every clock gate is open, as before, and the eight chains keep
+their lengths within one flop. A macro's read data now holds until the macro's
+next access instead of going unknown in the models, which a gate-level
+simulation of your own will show.

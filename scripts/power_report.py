@@ -24,6 +24,9 @@ EFFECT_ROWS = (("sustained_power_mw", "Sustained, standard cells"),
                ("idle_with_macros_mw", "Idle, with the macros"))
 
 
+MACRO_SWITCHING_LINE = re.compile(r"^idle_power: sustained: macros' Liberty power \S+ mW \(internal \S+, switching (\S+), ")
+
+
 class Failure(Exception):
     pass
 
@@ -36,7 +39,7 @@ def read_breakdown(path):
             data = json.load(text)
         except json.JSONDecodeError as error:
             raise Failure(f"{path} is not JSON: {error}")
-    missing = [key for key in ("release", "figures", "groups", "classes", "units", "macro_addition", "limits")
+    missing = [key for key in ("release", "figures", "groups", "classes", "units", "macros", "macro_addition", "limits")
                if key not in data]
     if missing:
         raise Failure(f"{path} lacks {', '.join(missing)}")
@@ -56,6 +59,8 @@ def read_effect_log(path, held):
     failures = []
     with open(path) as log:
         for line in log:
+            if match := MACRO_SWITCHING_LINE.match(line):
+                figures["sustained_macro_switching_mw"] = float(match.group(1))
             if match := FIGURE.match(line):
                 figures[match.group(1)] = float(match.group(2))
             elif match := NETLIST_LINE.match(line):
@@ -149,6 +154,19 @@ def report(before_label, before, after_label, after, effects):
         held = totals[before_label]["held_mw"] - totals[after_label]["held_mw"]
         saving = {"signoff_mw": before["figures"]["power_mw"] - after["figures"]["power_mw"],
                   "locked_mw": locked, "held_mw": held, "model_part_mw": locked - held}
+
+        # Sign-off's own simulation counts unknown read data as switching at the macro outputs. Its
+        # excess over the held models' switching there is the models' share of sign-off's figure.
+        excess = {}
+        for label, breakdown in ((before_label, before), (after_label, after)):
+            held_switching = by_label[label]["held"]["figures"].get("sustained_macro_switching_mw")
+            if held_switching is None:
+                raise Failure(f"the held models' run of {label} does not give the macros' switching")
+            signoff_switching = sum(macro["switching_mw"] for macro in breakdown["macros"])
+            excess[label] = {"signoff_mw": signoff_switching, "held_mw": held_switching,
+                             "excess_mw": signoff_switching - held_switching}
+        saving["macro_switching"] = excess
+        saving["signoff_model_part_mw"] = excess[before_label]["excess_mw"] - excess[after_label]["excess_mw"]
     return {"before": {"label": before_label, "release": before["release"], "power_mw": before["figures"]["power_mw"]},
             "after": {"label": after_label, "release": after["release"], "power_mw": after["figures"]["power_mw"]},
             "goal_mw": goal, "groups": groups, "classes": classes, "units": units, "model_effect": model_effect,
@@ -195,6 +213,15 @@ def write_text(result):
                      f"{saving['locked_mw']:.2f} mW with the locked models and {saving['held_mw']:.2f} mW with "
                      f"models whose read data holds, so {saving['model_part_mw']:.2f} mW of the measured saving "
                      f"is the models' effect and the rest is real.")
+        excess = saving["macro_switching"]
+        before_label, after_label = result["before"]["label"], result["after"]["label"]
+        parts.append(f"Sign-off's own simulation counts the models' unknown read data as switching. At the "
+                     f"macro outputs it gives {excess[before_label]['signoff_mw']:.3f} mW for release "
+                     f"{before_label} and {excess[after_label]['signoff_mw']:.3f} mW for release {after_label}, "
+                     f"against {excess[before_label]['held_mw']:.3f} and {excess[after_label]['held_mw']:.3f} mW "
+                     f"with the held models, so about {saving['signoff_model_part_mw']:.2f} mW of sign-off's "
+                     f"saving is the models' effect at the macro outputs. The logic behind the read data is "
+                     f"not separated in that estimate.")
     return "\n\n".join(parts) + "\n"
 
 
@@ -239,6 +266,7 @@ def main():
     if result["saving"] is not None:
         print(f"FIGURE saving_signoff_mw {result['saving']['signoff_mw']:.3f}")
         print(f"FIGURE saving_model_part_mw {result['saving']['model_part_mw']:.3f}")
+        print(f"FIGURE saving_signoff_model_part_mw {result['saving']['signoff_model_part_mw']:.3f}")
     print("power_report: PASS")
     return 0
 

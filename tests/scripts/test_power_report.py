@@ -333,8 +333,11 @@ def test_window_power_fails_on_limits_without_macro_power(tmp_path):
 
 # Release report
 
-def effect_log(path, netlist, held, sustained, liberty, verdict="PASS", drop=None):
+def effect_log(path, netlist, held, sustained, liberty, verdict="PASS", drop=None, switching=0.2):
     lines = [f"idle_power: simulating the workload on {netlist}, log in x/workload.log"]
+    if switching is not None:
+        lines.append(f"idle_power: sustained: macros' Liberty power {liberty:.3f} mW (internal {liberty - 2.0:.3f}, "
+                     f"switching {switching:.3f}, leakage 1.805)")
     if held:
         lines.insert(0, "idle_power: macro models from build/held_models in place of those in models/")
     values = {"sustained_power_mw": sustained, "sustained_macro_liberty_mw": liberty,
@@ -423,3 +426,31 @@ def test_report_fails_on_a_breakdown_without_units(tmp_path):
     result = report_run(tmp_path, before, after, locked, held)
     assert result.returncode == 1
     assert "lacks units" in result.stdout
+
+
+def both_runs(tmp_path, held_switching=0.2):
+    before, after = report_inputs(tmp_path)
+    logs = []
+    for release, scale in (("3.1", 1.0), ("4.0", 0.5)):
+        logs += ["--model-effect", release,
+                 effect_log(tmp_path / f"locked_{release}.log", f"{release}/kumasi_tsq.v", False, 26.0 * scale, 39.6 * scale),
+                 effect_log(tmp_path / f"held_{release}.log", f"{release}/kumasi_tsq.v", True, 27.0 * scale, 39.9 * scale,
+                            switching=held_switching)]
+    return run("power_report.py", "--before", "3.1", before, "--after", "4.0", after, *logs,
+               "--out-dir", tmp_path / "report")
+
+
+def test_report_splits_the_saving_into_real_and_model_parts(tmp_path):
+    result = both_runs(tmp_path)
+    assert result.returncode == 0, result.stdout
+    assert "FIGURE saving_model_part_mw -0.650" in result.stdout
+    data = json.loads((tmp_path / "report" / "power_report.json").read_text())
+    assert data["saving"]["macro_switching"]["3.1"]["held_mw"] == pytest.approx(0.2)
+    assert "of sign-off's saving is the models' effect at the macro outputs" in \
+        (tmp_path / "report" / "power_report.rst").read_text()
+
+
+def test_report_fails_without_the_held_runs_macro_switching(tmp_path):
+    result = both_runs(tmp_path, held_switching=None)
+    assert result.returncode == 1
+    assert "does not give the macros' switching" in result.stdout
