@@ -759,7 +759,7 @@ that fails without its fix. The status column gives the latest run of each check
        ``rst_n`` and after power-up.
      - ``reset_busy`` case in the ``resets`` run; the four-state reset check;
        sign-off fault ``tag_gate_no_reset``
-     - STATUS_P1
+     - passes (sign-off bench and faults 4 of 4, run release_4_0; ``make reset-x`` on its netlist)
    * - P2
      - The first plan timed the macro gate's enable to the falling edge. The
        ICG checks it against the rising edge at its own clock pin, about
@@ -768,7 +768,7 @@ that fails without its fix. The status column gives the latest run of each check
      - The plan budgets the gate's delay and setup against the rising edge,
        with the registered access decode as the fallback.
      - setup of the ``macro_gate`` class at placement and at sign-off
-     - STATUS_P2
+     - passes: ``macro_gate`` +113.3 ps after the tree and +143.5 ps after the ECO stage; sign-off setup +74.9 ps (run release_4_0)
    * - P3
      - The macro models drive read data unknown after every edge without a
        read, so part of a measured saving could be the model's.
@@ -776,7 +776,7 @@ that fails without its fix. The status column gives the latest run of each check
      - Release 3.1 and release 4.0 are also measured with models whose read
        data holds, and the power report gives the difference.
      - ``make power-model-effect``; the power report
-     - STATUS_P3
+     - measured: 0.39 mW on release 3.1 and 0.24 mW on release 4.0; about 0.31 mW of sign-off's 28.28 mW saving (run release_4_0, ``runs/low_power.rst``)
    * - P4
      - Only the idle figure with the macros was named, which is always the
        kinder one.
@@ -784,7 +784,7 @@ that fails without its fix. The status column gives the latest run of each check
      - The target stays idle standard-cell power at most 15% of the sustained
        window, and the figure with the macros is reported beside it.
      - the idle power check
-     - STATUS_P4
+     - passes: 7.1% idle for the standard cells, and 8.2% with the macros' own power reported beside it (run release_4_0)
    * - L1
      - The SRAM gate sat on the SRAM tree in the macro's place, under the
        tree's leaf buffer, so each macro clock would come one gate delay
@@ -797,7 +797,7 @@ that fails without its fix. The status column gives the latest run of each check
        the leaf buffer. The clock report also gives the macros' arrival.
      - the tree stage's SRAM branch latencies against their aim; hold cells
        on SRAM inputs against release 3.1's 1,087
-     - STATUS_L1
+     - passes: SRAM branches 168 to 185 ps from the mux against an aim of 174 ps; SRAM lead on the core registers 20.7 ps at SS; 1,787 hold cells in all against release 3.1's 3,065 (run release_4_0)
    * - L2
      - The power figure can fall without a real saving where the models'
        unknown read data stops toggling, and no run measured release 4.0 with
@@ -806,7 +806,7 @@ that fails without its fix. The status column gives the latest run of each check
      - Each release is measured with both models by the project's own window
        power run, and the report states the effect.
      - ``make power-model-effect`` on releases 3.1 and 4.0
-     - STATUS_L2
+     - measured on both releases (run release_4_0, ``runs/low_power.rst``)
    * - L3
      - No run makes a deferral, so a group enable without its deferral term
        passed all 17 bench runs.
@@ -815,7 +815,7 @@ that fails without its fix. The status column gives the latest run of each check
        checks the deferred second request after the release.
      - ``link_defer`` case in the ``resets`` run; sign-off fault
        ``tag_gate_no_defer``
-     - STATUS_L3
+     - passes; the fault fails the ``resets`` run (sign-off faults 4 of 4, run release_4_0)
    * - L4
      - The expected total was 85.9 mW, a margin of 4.1 mW and not about 5,
        and the clock network was given as 7.67, 7.29 and 7.27 mW.
@@ -831,7 +831,7 @@ that fails without its fix. The status column gives the latest run of each check
      - Four faults are planted in ``kumasi_tsq_1000_lp`` and the bench patch
        is committed with the sources.
      - sign-off ``faults``
-     - STATUS_L5
+     - passes, faults 4 of 4 (run release_4_0)
    * - L6
      - A gated macro's read data holds, so a capture one cycle late passes
        with the locked models when the next cycle has no access.
@@ -841,7 +841,7 @@ that fails without its fix. The status column gives the latest run of each check
        logic itself is release 3.1's, unchanged.
      - ``make read-watch`` in the bench checks (a counter capture moved one
        cycle late fails it)
-     - STATUS_L6
+     - passes on release 4.0; a counter capture one cycle late fails it in all four runs (simulator runs on a private copy)
    * - L7
      - The enable slacks in the plan were release 3.0's, and the group gates
        had no fallback.
@@ -849,7 +849,7 @@ that fails without its fix. The status column gives the latest run of each check
      - The enables are timed by class at every stage. A group enable that
        cannot meet is split by event so that each term comes from a register.
      - ``macro_gate`` and ``tag_gate`` classes in the stage reports
-     - STATUS_L7
+     - passes: ``tag_gate`` +94.9 ps after the tree and +117.9 ps after the ECO stage (run release_4_0); no fallback needed
    * - L8
      - The 16 group gates join the ring of gates at the die centre, sized up
        to ICGx4.
@@ -857,4 +857,4 @@ that fails without its fix. The status column gives the latest run of each check
      - Kept: each group gate drives 320 registers, and the ring keeps their
        clock pins next to the root.
      - group tree latencies at the tree stage; density by region
-     - STATUS_L8
+     - kept: group branches 176 to 199 ps before balancing; centre channel at 51.9% at placement against 49.2% in release 3.0
