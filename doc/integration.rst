@@ -934,13 +934,13 @@ in all), which does not depend on what the block does.
      - Release 4.0
    * - Macros' own power (clock edges, pins, leakage)
      - 40.51
-     - 19.67
+     - 19.68
    * - Registers
      - 12.87
      - 7.76
    * - Clock trees and gates
      - 7.67
-     - 5.30
+     - 5.31
    * - Logic
      - 7.77
      - 7.79
@@ -949,7 +949,7 @@ in all), which does not depend on what the block does.
      - 43.13
    * - Total
      - 111.94
-     - 83.64
+     - 83.66
 
 A macro now sees a clock edge only in a cycle that accesses it, so its power
 follows its access rate: about 72% of cycles for the request log and the tag
@@ -979,14 +979,14 @@ is clocked only in the cycles that update its group of 16 tags.
      - 6.51
    * - Ungated roots and trunks
      - none
-     - 0.73
-     - 0.49
+     - 0.74
+     - 0.48
 
 The figures come from ``make power-breakdown`` on sign-off's instance table of
-release 4.0's layout. When the block is idle, after the workload, its standard
-cells take 1.35 mW (7.0% of full load, against a limit of 15%), and 3.15 mW
-with the macros' leakage included, without the limits' macro power (``make
-idle-power`` on release 4.0's routed netlist).
+release 4.0's layout (run ``release_4_0``). When the block is idle, after the
+workload, its standard cells take 1.36 mW (7.1% of full load, against a limit
+of 15%), and 3.17 mW with the macros' leakage included, without the limits'
+macro power (``make idle-power`` on release 4.0's routed netlist).
 
 What changes for you
 ~~~~~~~~~~~~~~~~~~~~
@@ -999,7 +999,7 @@ What changes for you
      - Release 4.0
    * - Power on the sign-off workload
      - 111.94 mW
-     - 83.64 mW
+     - 83.66 mW
    * - Clock gates
      - 19 in the RTL, three copies of the tag-state gate
      - 49 in the RTL (a gate in each SRAM wrapper and 16 for the per-tag

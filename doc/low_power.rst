@@ -206,6 +206,11 @@ Measures 1 and 2 together are expected to bring the block from 111.94 mW to abou
 (111.94 - 20.2 - 5.8), which leaves 4.1 mW under the goal for any hold cells and larger clock tree
 that the gates bring, and for the error of the estimate.
 
+Measures 1 and 2 were enough. Run ``release_4_0`` takes 83.66 mW: the macros'
+own power fell by 20.84 mW, the registers' by 5.11 mW and the clock network's
+by 2.36 mW, 28.28 mW in all against the 26.0 mW expected (``runs/low_power.rst``).
+Measures 3 to 5 were not tried.
+
 Macro clock gates
 ~~~~~~~~~~~~~~~~~
 

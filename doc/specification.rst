@@ -1311,7 +1311,7 @@ defaults (``TIMEOUT`` 64 and ``DRAIN_LIMIT`` 160 ticks), its ports, pins, die
 and macros are release 3.1's, and every target of release 3.0 stands. The goal
 is at most 90 mW on the sign-off workload, against 111.94 mW for release 3.1.
 The plan, the breakdown of release 3.1's power and the reason for each
-measure are in ``doc/low_power.rst``.
+measure are in ``doc/low_power.rst``. Run ``release_4_0`` takes 83.66 mW.
 
 Clock gates added
 ~~~~~~~~~~~~~~~~~

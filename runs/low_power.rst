@@ -142,8 +142,9 @@ Power
 -----
 
 Sign-off's power group on ``lp_t1`` (``signoff run ... --only power``, 935 s)
-gave 83.64 mW against the goal of 90 mW. The power report
-(``make power-report``) sets it beside release 3.1's sign-off:
+gave 83.64 mW against the goal of 90 mW, and the whole sign-off of release
+4.0 gave 83.66 mW. The power report (``make power-report``) sets it beside
+release 3.1's sign-off:
 
 .. list-table:: Sign-off power by class (mW)
    :header-rows: 1
@@ -154,16 +155,16 @@ gave 83.64 mW against the goal of 90 mW. The power report
      - Change
    * - Macros, own Liberty power
      - 40.51
-     - 19.67
-     - -20.84
+     - 19.68
+     - -20.83
    * - Sequential
      - 12.87
      - 7.76
-     - -5.11
+     - -5.10
    * - Clock network
      - 7.67
-     - 5.30
-     - -2.37
+     - 5.31
+     - -2.36
    * - Combinational
      - 7.77
      - 7.79
@@ -174,14 +175,14 @@ gave 83.64 mW against the goal of 90 mW. The power report
      - 0
    * - Total
      - 111.94
-     - 83.64
-     - -28.30
+     - 83.66
+     - -28.28
 
 By kind, internal power fell from 55.68 to 28.97 mW, switching from 11.28 to
-9.68 mW, and leakage rose from 1.85 to 1.87 mW. The plan expected 20.2 mW
+9.69 mW, and leakage rose from 1.85 to 1.87 mW. The plan expected 20.2 mW
 from the SRAM gates and 5.8 mW from the group gates, 26.0 mW in all; the
 layout gave 28.3 mW, of which 20.8 mW in the macros. ``u_tag_alloc`` fell from
-11.16 to 4.20 mW.
+11.16 to 4.21 mW.
 
 The macro models' part, from the project's own window power run on the same
 netlists and extractions with the locked models and with copies whose read

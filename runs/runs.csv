@@ -43,3 +43,6 @@ eco31_t2,2026-12-21,gds,37.4,0.0,12.2,0,0,11829.2,release 3.1 trial: new wires h
 eco31_t3,2026-12-21,gds,37.4,0.0,12.2,0,0,11829.2,release 3.1 trial: wires kept and taps limited to M1-M3 picked _067432_ (an AO32 output equal to the reset only in random states); taps now come only from a register through buffers and inverters
 eco31_t4,2026-12-21,gds,37.4,0.0,12.2,0,0,11829.2,release 3.1 trial: tap net4226 (INVx1 44 to 75 um away) gave 10 pins at 335-347 ps slew against 320 ps; sign-off frozen flagged M4 and V3 as listed then (layers key read as the ones that may change); stage now fails on electrical violations
 release_3_1,2026-12-21,gds,37.4,0.0,12.2,0,0,11829.2,release 3.1: tap net4177 with wires kept and new wires on M2-M3; 18 nets touched and one clock leaf moved; DEF 72a3ee0d; GDS differs on V1 M2 V2 M3 V3 M4; working-tree sign-off 29 passed with design (14 runs) and record failing; setup +44.6 ps hold +8.8 ps
+lp_t1,2026-12-21,gds,43.7,0.0,12.1,0,0,,release 4.0 first layout: SRAM gates beside their macros and tag group gates on the root ring; DEF 703b0184; sign-off power 83.64 mW; whole sign-off failed only the clock slew at TT (62.94 ps at the divider flops from a one-stage trunk); area not kept as the sign-off folder was reused
+lp_t2,2026-12-21,gds,63.5,0.0,12.1,0,0,11809.0,release 4.0 with two trunk stages from the same placement; DEF cd438910; sign-off clocks slack and electrical pass with 37.39 ps worst clock slew; the same layout as release_4_0
+release_4_0,2026-12-21,gds,63.5,0.0,12.1,0,0,11809.0,release 4.0: working-tree sign-off SIGNOFF PASS kumasi_tsq_1000_lp 30 passed (recording run); 83.66 mW; setup +74.9 ps hold +6.0 ps at sign-off; 1787 hold cells; core insertion 345.9 ps

@@ -58,6 +58,32 @@ kumasi_tsq_1000_compact,setup_slack_ns,0.044578
 kumasi_tsq_1000_compact,synth_cells,68286
 kumasi_tsq_1000_compact,timed_endpoints,63874
 kumasi_tsq_1000_compact,wire_length_um,789507
+kumasi_tsq_1000_lp,bench_held_tag_reuse_cycles,2584
+kumasi_tsq_1000_lp,bench_idle_end_ns,41800
+kumasi_tsq_1000_lp,bench_idle_start_ns,41000
+kumasi_tsq_1000_lp,bench_packets_per_kcycle,1000
+kumasi_tsq_1000_lp,bench_resend_cycles,1048
+kumasi_tsq_1000_lp,bench_rob_cover_backlog,511
+kumasi_tsq_1000_lp,bench_rob_cover_head_cycles,2044
+kumasi_tsq_1000_lp,bench_rob_cover_ready_low,0
+kumasi_tsq_1000_lp,bench_rob_cover_resend_cycles,1048
+kumasi_tsq_1000_lp,bench_spread_packets_per_kcycle,1000
+kumasi_tsq_1000_lp,bench_sustained_end_ns,39920
+kumasi_tsq_1000_lp,bench_sustained_start_ns,23920
+kumasi_tsq_1000_lp,bench_turnaround_cycles,8
+kumasi_tsq_1000_lp,cell_area_um2,11809
+kumasi_tsq_1000_lp,core_area_um2,44789.8
+kumasi_tsq_1000_lp,die_area_um2,46674.7
+kumasi_tsq_1000_lp,excepted_endpoints,380
+kumasi_tsq_1000_lp,exceptions,12
+kumasi_tsq_1000_lp,hold_slack_ns,0.006013
+kumasi_tsq_1000_lp,max_delays_ns,1
+kumasi_tsq_1000_lp,period_ns,1
+kumasi_tsq_1000_lp,power_mw,83.6586
+kumasi_tsq_1000_lp,setup_slack_ns,0.074873
+kumasi_tsq_1000_lp,synth_cells,69602
+kumasi_tsq_1000_lp,timed_endpoints,63928
+kumasi_tsq_1000_lp,wire_length_um,845993
 kumasi_tsq_1_1,bench_idle_end_ns,50305
 kumasi_tsq_1_1,bench_idle_start_ns,49305
 kumasi_tsq_1_1,bench_packets_per_kcycle,1000
