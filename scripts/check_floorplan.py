@@ -755,7 +755,7 @@ def check_chains(layout, settings):
             master = masters.get(instance, "")
             if instance == "PIN":
                 found.append((instance, pin))
-            elif re.match(r"(BUF|INV|HB)", master) and pin == "A":
+            elif re.match(r"(BUF|INV|CKINV|HB)", master) and pin == "A":
                 found += loads(layout.net_of.get((instance, "Y")))
             elif master.startswith("AND2") and pin == "A":
                 # the scan output gate, open while scan_en is high

@@ -23,7 +23,8 @@ ROWS = 504
 # Sizes and signal pins from the kit's LEFs
 CELL_SIZES = {"TAPCELL_ASAP7_75t_R": (0.108, 0.27), "SDFHx1_ASAP7_75t_R": (1.35, 0.27),
               "BUFx2_ASAP7_75t_R": (0.27, 0.27), "TIELOx1_ASAP7_75t_R": (0.162, 0.27),
-              "INVx2_ASAP7_75t_R": (0.216, 0.27), "NAND2x1_ASAP7_75t_R": (0.324, 0.27)}
+              "INVx2_ASAP7_75t_R": (0.216, 0.27), "NAND2x1_ASAP7_75t_R": (0.324, 0.27),
+              "CKINVDCx16_ASAP7_75t_R": (1.674, 0.27)}
 CELL_PINS = {"TIELOx1_ASAP7_75t_R": {"L": "OUTPUT"}, "INVx2_ASAP7_75t_R": {"A": "INPUT", "Y": "OUTPUT"},
              "NAND2x1_ASAP7_75t_R": {"A": "INPUT", "B": "INPUT", "Y": "OUTPUT"}}
 
@@ -460,6 +461,23 @@ def test_chain_count_setting_off_target_fails(tmp_path):
     failed(result, "1 settings, 1 chains")
     assert "FAIL scan_chains is 6, the target is 8" in result.stdout
     assert "FAIL 4 scan flops are on no chain, such as scan6_q0" in result.stdout
+
+
+def test_chain_through_clock_inverters_passes(tmp_path):
+    """Repair may put a pair of clock-class inverters (CKINVDC) on a scan hop: the chain goes on"""
+    layout = Layout()
+    net = layout.nets.pop("scan3_n0")
+    driver = [term for term in net if term[1] == "QN"]
+    loads = [term for term in net if term[1] != "QN"]
+    layout.nets["scan3_n0"] = driver + [("scan3_ck0", "A")]
+    layout.nets["scan3_m0"] = [("scan3_ck0", "Y"), ("scan3_ck1", "A")]
+    layout.nets["scan3_p0"] = [("scan3_ck1", "Y")] + loads
+    x = MARGIN + layout.flop_site * SITE + 2 * FLOP_STEP + 2000
+    for index in range(2):
+        layout.cell(f"scan3_ck{index}", "CKINVDCx16_ASAP7_75t_R", x + index * 2000, CHAIN_ROWS[3])
+    result = check(tmp_path, layout)
+    assert "chain 3" not in result.stdout, result.stdout
+    assert result.returncode == 0, result.stdout
 
 
 def test_cut_chain_fails(tmp_path):
