@@ -168,8 +168,9 @@ head fields (about 1.1 mW together) are the next registers that load rarely and 
 cycle.
 
 The project's macro models drive the read data unknown after every clock edge without a read, and
-the simulator counts each change to and from unknown as activity in the logic that the read data
-reaches. A gated macro sees no such edge, so part of any saving measured on the models is a
+sign-off's simulation counts each change to and from unknown as activity in the logic that the read
+data reaches (the project's own simulator does not, as the runs of release 4.0 showed:
+``runs/low_power.rst``, section Power). A gated macro sees no such edge, so part of any saving measured on the models is a
 modelling effect. Release 3.1 is therefore also measured by the project's own window power run
 with macro models whose read data holds (``make power-model-effect``), and the power report gives
 the difference.

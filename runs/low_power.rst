@@ -64,8 +64,14 @@ Judged at placement and global route
      - +38.2
      - +63.5
 
-The tree stage's class report lists 12 of the 14 SRAM gate enables, and the
-ECO stage's all 14; why two are missing after the tree was not looked into. The worst SRAM gate enable of release
+The tree stage's class report lists 12 of the 14 SRAM gate enables and 13
+of the other 15 gate enables, and the ECO stage's all of them. The table
+counts each endpoint once, in the class of its worst path, and every stage of
+run ``release_4_0`` counts 32,112 endpoints (read from the stage reports
+``cts``, ``route_global`` and ``eco``): after the tree, the worst path into
+those four enables was a divided-clock crossing, so they are counted under
+``crossing``, whose worst slack there is +96.0 ps. Which four they are was not
+listed. The worst SRAM gate enable of release
 4.0 runs from ``u_clocks/link_rst`` to ``u_log1/u_gate``, and the worst group
 enable from ``u_tag_alloc/defer_pending`` to ``g_group[14]``. No enable needed
 the registered decode.
@@ -198,17 +204,17 @@ data holds (``make power-model-effect``):
      - 110.74
      - 111.13
    * - 4.0
-     - 82.87
-     - 83.11
+     - 82.88
+     - 83.12
    * - Saving
-     - 27.87
-     - 28.02
+     - 27.86
+     - 28.01
 
 The project's simulator does not count a change to or from unknown as a
 toggle, so the held models show slightly more activity than the locked ones
 in both releases, and the saving is 0.15 mW larger with the held models.
 Sign-off's own simulation does count the unknown read data as switching: its
-macro output switching is 0.882 mW in release 3.1 and 0.559 mW in release 4.0,
-against 0.237 and 0.228 mW with the held models, so about 0.31 mW of
-sign-off's 28.30 mW saving is the models' effect at the macro outputs. The
+macro output switching is 0.882 mW in release 3.1 and 0.562 mW in release 4.0,
+against 0.237 and 0.229 mW with the held models, so about 0.31 mW of
+sign-off's 28.28 mW saving is the models' effect at the macro outputs. The
 logic behind the read data is not separated in that estimate.
