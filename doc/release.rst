@@ -1,12 +1,88 @@
 Kumasi-TSQ releases
 ===================
 
-Each release is named by the commit that builds it. Release 3.1 is the
+Each release is named by the commit that builds it. Release 4.0 is the
+compact outline at lower power, with a clock gate for each macro and for each
+group of 16 tags. Release 3.1 is the
 compact outline with the defaults of ``TIMEOUT`` and ``DRAIN_LIMIT`` set from
 the times in ns, made by a metal-only change of release 3.0. Release 3.0 is
 the 1 GHz grade in the compact outline. Release 2.0 is the first release of
 the 1 GHz grade. Release 1.1 is the current release of the 800 MHz grade, and
 releases 1.0 to 3.0 can still be built from the same checkout.
+
+Release 4.0
+-----------
+
+Release 4.0 (run ``release_4_0``) lowers the compact block's power on the
+sign-off workload from 111.94 mW to 83.66 mW, against a goal of 90 mW, at the
+same function in core cycles, timing targets, die, pins and macros. Each SRAM
+wrapper gates its macro's clock by the macro's ``ce_in``, and the per-tag
+state of ``tsq_tag_alloc`` is clocked by group of 16 tags at its own updates
+and in every reset cycle. The RTL and testbench changes are the patches in
+``low_power/``, applied to a copy of release 3.1's sources, and the layout is
+new, in release 3.1's floorplan. The plan and the breakdown of release 3.1's
+power are ``doc/low_power.rst``, its review rows P1 to P4 and L1 to L8 of the
+design review, and the runs ``runs/low_power.rst``. Build it with ``make
+signoff RELEASE=4.0``.
+
+What came with it:
+
+* The tree stage hangs each SRAM gate beside its macro in the macro's place
+  on the SRAM branch, without a tree below it, and the clock report gives the
+  SRAMs' arrival and lead on the registers.
+* Release 4.0 builds each clock trunk in two stages, since one stage left the
+  dividers' clock pins at 62.9 ps of slew at TT against sign-off's 60 ps.
+* The testbench adds a mid-traffic ``rst_n`` with tags busy, link resets that
+  defer second requests, and reads with idle cycles between them. Sign-off
+  plants four gate faults. The read watch (``make read-watch``) runs the
+  testbench with strict copies of the macro models, and the clock gate watch
+  covers the new gates.
+* New scripts with tests: the power breakdown (``make power-breakdown``), the
+  window power with held macro models (``make power-model-effect``) and the
+  power report (``make power-report``).
+* Release 3.1's findings: its plan page names the tap that it uses
+  (``net4177``), ``make reset-values`` and a GDS hash check are in its
+  recipe, its patch picture lists the used spares in a table, and every GDS
+  is written with fixed dates, so that the GDS of releases 3.0 and 3.1 are
+  held to hashes (``compact_eco/release_3_0_gds.sha256`` and
+  ``release_3_1_gds.sha256``).
+
+Verdict of release 4.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 4.0 is commit 4ba9333. A clean clone of that commit beside the lock
+folder, with an empty build folder and ``HOME``, ran these in turn:
+
+* ``make signoff RELEASE=4.0``, uninterrupted in 80 minutes: it rebuilt
+  release 3.0 (DEF c1762c41) and release 3.1 (DEF 72a3ee0d), held both to
+  their hashes, made release 4.0's sources and laid out run ``release_4_0``
+  (DEF cd438910, the same as the working tree's recording run), and ended
+  with ``SIGNOFF PASS kumasi_tsq_1000_lp: 31 passed`` (not applicable:
+  antenna, rebuilt, levels) and ``signoff: PASS``. The lock, frozen (4 of 4
+  items), faults (4 of 4), goals and record (28 of 28 figures against
+  ``runs/signoff.csv``) checks passed, and so did the clock and hold reports,
+  floorplan check, own checks, bench checks with the read watch, exception
+  list, port timing, port comparison (8,087 pins within 1 ps), the hand-off
+  set with its check, sign-off's power group on release 3.1 (111.94 mW) and
+  the power report (83.66 mW, saving 28.28 mW, of which about 0.31 mW is the
+  macro models' effect at the macro outputs).
+* ``make signoff RELEASE=3.1``, uninterrupted in 52 minutes, on the layouts
+  just built: it ended with ``SIGNOFF PASS kumasi_tsq_3_1: 31 passed`` (not
+  applicable: antenna, rebuilt, levels) and ``signoff: PASS``, with both GDS
+  files held to their hashes and the reset values 64 and 160 read from the
+  routed netlist in the recipe.
+
+A second clean clone of the same commit built releases 1.0, 1.1 and 2.0
+(``make eco RELEASE=1.1`` and ``make final RUN=release_2_0 RELEASE=2.0``):
+their DEFs are 5216e38f, ccf8695a and d8de63c2, as before. Their whole
+sign-off was not run again. ``.ci/run`` passed on a third clean clone of the
+same commit, 27 of 27 steps in 1,488 s, with nothing else running.
+
+In the working tree, the whole recording run of the same DEF had passed
+sign-off and every step but the floorplan check, whose scan-chain trace
+stopped at a clock-class inverter (``CKINVDCx16``) that timing repair had put
+on a hop of chain 4; the chains shift intact in the own scan check. The check
+was mended, with a test, in the release commit.
 
 Release 3.1
 -----------

@@ -218,3 +218,39 @@ macro output switching is 0.882 mW in release 3.1 and 0.562 mW in release 4.0,
 against 0.237 and 0.229 mW with the held models, so about 0.31 mW of
 sign-off's 28.28 mW saving is the models' effect at the macro outputs. The
 logic behind the read data is not separated in that estimate.
+
+Sign-off of the release commit
+------------------------------
+
+Excerpt of ``make signoff RELEASE=4.0`` on a clean clone of commit 4ba9333,
+with an empty build folder and ``HOME`` (80 minutes; the sign-off command
+took 1,299 s for its checks and 528 s for its four faults)::
+
+    signoff 1.6d: kumasi_tsq_1000_lp (block, asap7)
+    PASS  lock         3 of 3 items passed
+    PASS  frozen       4 of 4 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       19 of 19 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  goals        8 of 8 items passed
+    PASS  faults       4 of 4 items passed
+    PASS  record       28 of 28 items passed
+    SIGNOFF PASS kumasi_tsq_1000_lp: 31 passed; not applicable: antenna, rebuilt, levels
+    power_report: PASS
+    signoff: PASS, release 4.0: releases 3.0 and 3.1 rebuilt and held to their
+    hashes, sign-off command with the frozen table and faults, clock and hold
+    reports, floorplan check, own checks, bench checks with the read watch,
+    exception list, port timing against sign-off, hand-off set and its check,
+    and the power report beside release 3.1
+
+Eighteen further groups passed and are left out of the excerpt (size,
+placement, structure, design, equiv, grid, crossings, macros, lvs,
+electrical, parasitics, corners, routing, rtl, gatesim, exceptions,
+constrained, sdc). The same clone then ran ``make signoff RELEASE=3.1``,
+which ended with ``SIGNOFF PASS kumasi_tsq_3_1: 31 passed`` and ``signoff:
+PASS`` (52 minutes).
