@@ -24,6 +24,8 @@ LAYOUT_DIR := $(RUN_DIR)/layout
 # spare cells: release 3.0's sources with the patches in compact_eco/ (compact_eco/compact_eco.mk).
 # Release 4.0 (RELEASE=4.0, run release_4_0) is the compact block's power recovery: release 3.1's
 # sources with the patches in low_power/, laid out afresh in the compact die (low_power/low_power.mk).
+# Release 4.1 (RELEASE=4.1, run release_4_1) is release 4.0 with five RTL faults mended: release 4.0's
+# sources with the patches in corrections/, laid out afresh in the compact die (corrections/corrections.mk).
 RELEASE ?= 1.1
 FLOW_GRADE_SETTINGS :=
 BASE_RUN := release
@@ -32,16 +34,19 @@ GRADE_RUN := release_2_0
 COMPACT_RUN := release_3_0
 COMPACT_ECO_RUN := release_3_1
 LOW_POWER_RUN := release_4_0
+CORRECTIONS_RUN := release_4_1
 ECO_SRC := $(BUILD_DIR)/eco/src
 GRADE_SRC := $(BUILD_DIR)/grade_1000/src
 COMPACT_ECO_SRC := $(BUILD_DIR)/compact_eco/src
 LOW_POWER_SRC := $(BUILD_DIR)/low_power/src
+CORRECTIONS_SRC := $(BUILD_DIR)/corrections/src
 SIGNOFF_CONFIG.1.0 := signoff/kumasi_tsq.toml
 SIGNOFF_CONFIG.1.1 := signoff/kumasi_tsq_1_1.toml
 SIGNOFF_CONFIG.2.0 := signoff/kumasi_tsq_1000.toml
 SIGNOFF_CONFIG.3.0 := signoff/kumasi_tsq_1000_compact.toml
 SIGNOFF_CONFIG.3.1 := signoff/kumasi_tsq_3_1.toml
 SIGNOFF_CONFIG.4.0 := signoff/kumasi_tsq_1000_lp.toml
+SIGNOFF_CONFIG.4.1 := signoff/kumasi_tsq_4_1.toml
 ifeq ($(RELEASE),1.0)
 SRC_ROOT := .
 RTL_LIST := rtl/files.f
@@ -71,8 +76,14 @@ RTL_LIST := $(LOW_POWER_SRC)/files.f
 SYNTH_SETTINGS := tools/synth_1000.tcl
 FLOW_GRADE_SETTINGS := $(CURDIR)/low_power/flow.tcl
 COMPACT_SETTINGS := grade_1000/flow.tcl compact/flow.tcl compact/pins.def
+else ifeq ($(RELEASE),4.1)
+SRC_ROOT := $(CORRECTIONS_SRC)
+RTL_LIST := $(CORRECTIONS_SRC)/files.f
+SYNTH_SETTINGS := tools/synth_1000.tcl
+FLOW_GRADE_SETTINGS := $(CURDIR)/low_power/flow.tcl
+COMPACT_SETTINGS := grade_1000/flow.tcl compact/flow.tcl compact/pins.def
 else
-$(error RELEASE is 1.0, 1.1, 2.0, 3.0, 3.1 or 4.0, not $(RELEASE))
+$(error RELEASE is 1.0, 1.1, 2.0, 3.0, 3.1, 4.0 or 4.1, not $(RELEASE))
 endif
 SIGNOFF_CONFIG := $(SIGNOFF_CONFIG.$(RELEASE))
 
@@ -231,10 +242,9 @@ equivalence: $(RUN_DIR)/equivalence/pass
 # What CI runs on every landing: synthesis to placement, with the timing and floorplan checks
 ci-flow: place check-floorplan
 
-# Constraints and taps of the placed design against the sign-off limits
-EARLY_CONFIG := $(if $(filter 3.0,$(RELEASE)),$(SIGNOFF_CONFIG),signoff/kumasi_tsq.toml)
+# Constraints and taps of the placed design against the sign-off limits of its own release
 early: $(LAYOUT_DIR)/place.odb
-	signoff run $(EARLY_CONFIG) --early $(LAYOUT_DIR)/place.def --out $(BUILD_DIR)/signoff-early-$(RUN)
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/place.def --out $(BUILD_DIR)/signoff-early-$(RUN)
 
 # Sign-off groups that need only the sources of the release: lock, design, testbench, coverage and mutants
 CI_SIGNOFF_GROUPS := lock,design,bench,coverage,mutants
@@ -348,3 +358,4 @@ include grade_1000/grade.mk
 include compact/compact.mk
 include compact_eco/compact_eco.mk
 include low_power/low_power.mk
+include corrections/corrections.mk
