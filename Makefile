@@ -79,7 +79,7 @@ COMPACT_SETTINGS := grade_1000/flow.tcl compact/flow.tcl compact/pins.def
 else ifeq ($(RELEASE),4.1)
 SRC_ROOT := $(CORRECTIONS_SRC)
 RTL_LIST := $(CORRECTIONS_SRC)/files.f
-SYNTH_SETTINGS := tools/synth_1000.tcl
+SYNTH_SETTINGS := tools/synth_4_1.tcl
 FLOW_GRADE_SETTINGS := $(CURDIR)/low_power/flow.tcl
 COMPACT_SETTINGS := grade_1000/flow.tcl compact/flow.tcl compact/pins.def
 else

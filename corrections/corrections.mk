@@ -26,7 +26,7 @@ check-corrections-sources: $(CORRECTIONS_SRC)/files.f
 		|| { echo "corrections: FAIL, $(CORRECTIONS_SRC) was edited after it was made; remove it and build again"; exit 1; }
 
 ifeq ($(RELEASE),4.1)
-$(SYNTH_DIR)/kumasi_tsq.v: | check-corrections-sources
+$(SYNTH_DIR)/kumasi_tsq.v: tools/synth_1000.tcl | check-corrections-sources
 BENCH_CHECKS += tag-watch read-watch
 READ_WATCH_SRC := $(CORRECTIONS_SRC)
 PORT_DOC_DIR := $(BUILD_DIR)/$(CORRECTIONS_RUN)/port_timing_doc
