@@ -77,12 +77,14 @@ nothing. ``phase_valid`` is 0 in every repeated cycle. The divider flops take
 their next level from the next phase, so the divided clocks keep their level
 through repeated cycles.
 
-The phase logic counts as "in reset" while ``core_rst`` is high. A pulse that
-arrives before ``rst_n`` has passed its synchronizer is handled by the rule
-outside reset. It ends in the same alignment, because the alignment count is
-loaded by every pulse, and the phase is loaded from that count as soon as
-``core_rst`` rises. In a four-state simulation the phase is therefore known
-after reset even when the pulse comes in the first cycle of ``rst_n``.
+The phase logic has a reset flag of its own (``phase_reset``), set in the
+cycle after ``rst_n`` is seen low and cleared with ``core_rst``, and counts as
+"in reset" while it is high. A pulse that arrives before ``rst_n`` has passed
+its synchronizer is handled by the rule outside reset. It ends in the same
+alignment, because the alignment count is loaded by every pulse, and the phase
+is loaded from that count as soon as the flag rises. In a four-state
+simulation the phase is therefore known after reset even when the pulse comes
+in the first cycle of ``rst_n``.
 
 ``sync_slip`` is raised for a pulse outside reset in phase 0, 1 or 2. It stays
 high until one valid cycle has passed, so a consumer that acts only in valid
@@ -95,17 +97,25 @@ Resets
 ``rst_ring_n`` on the ring clock, each by a ``tsq_sync2`` with stages
 ``sync_meta`` and ``sync_out``. No register has an asynchronous reset pin.
 
-=============  ==================================  ======================================================
-Output         Set                                 Cleared
-=============  ==================================  ======================================================
-``core_rst``   at once when ``rst_n`` is seen low  at the end of the first valid phase-2 cycle after
-                                                   ``rst_n`` is seen high
-``pkt_rst``    end of a valid phase 0 or 2 cycle   with ``core_rst``
-``link_rst``   end of a valid phase 0 or 2 cycle,  with ``core_rst``, or after a link reset alone at the
-               for ``rst_n`` or ``rst_link_n``     end of the first valid phase 0 or 2 cycle
-``link_down``  synchronizer output                 synchronizer output
-``ring_rst``   synchronizer output                 synchronizer output
-=============  ==================================  ======================================================
+===============  ====================================  ======================================================
+Output           Set                                   Cleared
+===============  ====================================  ======================================================
+``phase_reset``  at once when ``rst_n`` is seen low    at the end of the first valid phase-2 cycle after
+                                                       ``rst_n`` is seen high
+``port_open``    end of a valid phase 0 or 2 cycle,    end of a valid phase 0 or 2 cycle
+                 to the synchronized ``rst_n``
+``port_shut``    at each packet edge, to the inverse   at each packet edge
+                 of ``port_open``
+``core_rst``     end of the valid phase-0 cycle that   with ``phase_reset``
+                 follows a packet edge with
+                 ``port_shut`` set
+``pkt_rst``      with ``core_rst``                     with ``core_rst``
+``link_rst``     with ``core_rst``, or at the end of   with ``core_rst``, or after a link reset alone at the
+                 a valid phase 0 or 2 cycle for        end of the first valid phase 0 or 2 cycle
+                 ``rst_link_n``
+``link_down``    synchronizer output                   synchronizer output
+``ring_rst``     synchronizer output                   synchronizer output
+===============  ====================================  ======================================================
 
 "Seen" means at the output of the synchronizer, two core edges after the
 input. The core, packet and link resets are all cleared at the edge that ends
@@ -117,10 +127,16 @@ reset at the same edge, which starts a packet cycle. ``pkt_rst`` and
 their own clocks, so a zero-delay simulation and the cells agree on when they
 are seen.
 
-After ``rst_n`` falls, the packet ports stop within 7 core cycles (2 in the
-synchronizer, up to 2 to reach a phase 0 or 2 cycle, then the next packet
-edge). A descriptor transferred at the packet edge at which ``pkt_rst`` is
-first sampled is dropped together with the buffered ones.
+The packet ports close before the logic behind them enters reset.
+``port_open`` copies the synchronized ``rst_n`` at the end of each valid phase
+0 or 2 cycle, like every core signal that the packet domain reads.
+``pkt_desc_ready`` and ``pkt_res_valid`` take it into their next value, so both
+fall at the first packet edge that samples it low, 3 to 6 core cycles after the
+core edge that first samples ``rst_n`` low. ``port_shut`` is set at the same
+edge, and core, packet and link enter reset at the end of the phase 0 that
+follows. A descriptor or result
+transferred at that edge is transferred out of reset, and the descriptor is
+lost with the rest of the packets in flight.
 
 ``link_down`` is the inverted synchronizer output with no further register. In
 the core cycle that follows edge *c* it shows ``rst_link_n`` as sampled at edge
@@ -174,8 +190,8 @@ The head entry is a register that drives the consumer directly, and the second
 entry takes a transfer while the head is still occupied.
 
 ``pkt_desc_ready`` is registered. It is high in the next packet cycle when
-``accept_ok`` is high and the buffer will hold at most one entry after the
-current edge. ``head_take`` pops the head at the packet edge after the core
+``accept_ok`` and ``port_open`` are high and the buffer will hold at most one
+entry after the current edge. ``head_take`` pops the head at the packet edge after the core
 captured it. With ``accept_ok`` high and the core taking the head in every
 packet cycle, one descriptor is accepted in every packet cycle.
 

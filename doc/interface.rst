@@ -265,13 +265,15 @@ builds the packet clock in the same way.
   repeats phase *p* for *p* + 1 further core cycles, after which the count
   goes on. These repeated cycles are held cycles. The packet clock and the
   link clock keep their level through a held cycle, so a slow cycle is
-  stretched and never shortened, and the next rising edge of the packet clock
-  comes exactly five core cycles after ``S``. A sticky bit (``STATUS[0]``)
-  records the pulse.
+  stretched and never shortened. ``S`` in a held cycle counts as in any cycle
+  of its phase, so the next rising edge of the packet clock comes five core
+  cycles after the last ``S``. A sticky bit (``STATUS[0]``) records the pulse.
 
-In a held cycle nothing in the block moves: no port transfer, memory access,
-timer tick or state change happens. A held cycle is invisible at the ports
-except as the stretched clocks.
+Apart from that restart of the count, nothing in the block moves in a held
+cycle: no port transfer, memory access, timer tick or state change happens. A
+held cycle is invisible at the ports except as the stretched clocks. The
+latencies in core cycles given elsewhere in this document leave held cycles
+out, so each held cycle within one adds a core cycle to it.
 
 Packet interface (west)
 -----------------------
@@ -395,9 +397,13 @@ valid hit.
 The second key length field of the request is the recipe's second key
 length. The key itself is not cut to that length.
 
-A descriptor uses the profile rows as they stood when it was accepted. A
-profile write affects descriptors accepted after its completion reply; for a
-descriptor accepted while the write is in progress either row may be used.
+A descriptor uses the profile rows as they stood when it was accepted. To
+keep this, the completion reply of a profile row write (the write of word 3)
+waits until every descriptor that was in the input buffer when the write
+reached the block has been given a tag and a reorder-buffer entry, which can
+take as long as either runs short. A descriptor accepted after the completion
+reply uses the new row, and one accepted while the write is in progress can
+use either.
 
 Link interface (east)
 ---------------------
@@ -405,8 +411,9 @@ Link interface (east)
 The block sends at most one request word and receives at most one response
 word per link cycle. ``lnk_tx_*`` change after each rising edge of
 ``clk_link_out`` and are sampled by the PHY at the next one. ``lnk_rx_*`` are
-sampled by the block at rising edges of ``clk_link_out``. An idle link word has
-valid low and the word zero.
+sampled by the block at rising edges of ``clk_link_out``. An idle request word
+has valid low and the word zero. The block ignores ``lnk_rx_word`` while
+``lnk_rx_valid`` is low.
 
 Request word
 ~~~~~~~~~~~~
@@ -483,8 +490,12 @@ resend). Otherwise it is dropped and counted:
   by timeout;
 * good CRC-16, any other failed condition, or another type: ``STALE`` counter.
 
-An accepted type 2 response (request CRC error) queues a resend of the same
-search at once. An accepted type 1 response completes the search. After the
+An accepted type 2 response (request CRC error) makes the block resend the
+same search. With no other send queued, the PHY samples the resend 12 core
+cycles after the ``clk_link_out`` edge that sampled the answer. A first request
+can still leave ahead of the resend in a link slot that the PHY samples up to
+10 core cycles after that edge, and none does from the slot sampled 12 core
+cycles after it. An accepted type 1 response completes the search. After the
 first search of a dependent profile with at least one hit, the second request
 is queued. Otherwise, and after the second search, the packet completes.
 
@@ -497,14 +508,26 @@ Timeout and resend
 Time is counted in ticks of 16 core cycles (20 ns). The times in ns in this
 section and under `Registers`_ and `Resets`_ are those of the 800 MHz grade,
 and the 1 GHz grade's are given under `Full-rate bound of the 1 GHz grade`_
-(a tick is 16 ns there). A send times out when its
-answer has not been accepted within ``TIMEOUT`` ticks of being sent; the
-timeout is noticed within one tick after that. A timed-out send is resent, with
-a new generation, unless it was the fourth send of that search, in which case
-the search is abandoned and the packet completes with status bit 0 or 1 set.
-Any later answer to the timed-out send is stale. A response and its own timeout
-can meet: whichever the block takes first decides, and the other has no effect
-(the response is then stale, or the timeout finds nothing waiting).
+(a tick is 16 ns there). A send times out when its answer comes too late.
+Counted from the ``clk_link_out`` edge at which the PHY samples the request to
+the edge at which the block samples the answer, an answer sampled up to
+16 x ``TIMEOUT`` - 4 core cycles later is in time, one sampled
+16 x ``TIMEOUT`` + 12 or more core cycles later is stale, and in between either
+can happen. A timed-out send is resent, with a new generation, unless it was
+the fourth send of that search, in which case the search is abandoned and the
+packet completes with status bit 0 or 1 set. Any later answer to the timed-out
+send is stale. A response and its own timeout can meet: whichever the block
+takes first decides, and the other has no effect (the response is then stale,
+or the timeout finds nothing waiting).
+
+The result of a search abandoned at the timeout of its fourth send is ready to
+leave the reorder buffer 16 x ``TIMEOUT`` + 12 to 16 x ``TIMEOUT`` + 28 core
+cycles after the PHY samples that send, and ``pkt_res_valid`` rises for it at
+that packet edge when all earlier results have left and the output has room.
+Abandoned searches are served one per packet cycle, not in the order of their
+timeouts. When *k* searches are abandoned together, each one served ahead of
+another delays its result by 4 core cycles, so the last of them can be ready
+up to 4 x (*k* - 1) core cycles later than the figure above.
 
 A tag that has had a timed-out send is held off the free list after its packet
 completes, until ``DRAIN_LIMIT`` ticks have passed since its last send. The PHY
@@ -516,9 +539,17 @@ that, so the PHY must not repeat answers. ``TIMEOUT`` must be between 1 and
 ``DRAIN_LIMIT``.
 
 While the link is in reset (``rst_link_n`` low), nothing is sent, responses are
-ignored, and every send's age and attempt count is held. After the release,
-timeout and resend recover every request that was in flight, with no extra
-attempt counted for the time in reset.
+ignored, and every send's age and attempt count is held. A request due to
+leave at the first or second ``clk_link_out`` edge after ``rst_link_n`` falls
+(see `Resets`_) can be lost, at the PHY or in the block's port register. It
+counts as one of the four sends, and its timeout resends it after the release.
+After the release, timeout and resend recover every request that was in
+flight, with no attempt counted for the time in reset. The ages stop one tick
+after ``rst_link_n`` is seen low and go on one tick after it is seen high, so
+over a link reset they are held for its length, shifted by up to one tick. A
+send or a held tag whose time runs out during the reset or in the tick after
+it can therefore time out or return up to one tick (16 core cycles) earlier,
+counted in time out of reset, than the figures above give.
 
 Full-rate bound
 ~~~~~~~~~~~~~~~
@@ -532,13 +563,13 @@ thinning of the responses drains. How deep it grows depends on the order of
 the round trips: full rate held for R + 2S up to 610 ns in the worst order
 found (40 ns of spread at 530 ns, or 5 ns at 600 ns), and with random round
 trips of 580 ns and 600 ns when some first searches miss, as in a TCAM with
-one miss in eight. Full rate holds for any mix when round trips lie within
-100 to 600 ns and at most half the profiles are dependent. Outside these
-bounds, and for each resend while every profile is dependent, the block stays
-correct and lowers ``pkt_desc_ready``. The derivation and the runs that
-measured it are in the specification (sections Tag pool and Round-trip
-spread). These bounds are those of the 800 MHz grade, and the 1 GHz grade's
-are given below.
+one miss in eight. Full rate holds for any mix of round trips within 100 to
+600 ns when at most half of the packets, spread through the stream, use a
+dependent profile. Outside these bounds, and for each resend while every
+profile is dependent, the block stays correct and lowers ``pkt_desc_ready``.
+The derivation and the runs that measured it are in the specification
+(sections Tag pool and Round-trip spread). These bounds are those of the
+800 MHz grade, and the 1 GHz grade's are given below.
 
 Dependent turnaround is counted from the ``clk_link_out`` edge at which the
 block samples an accepted first response of a dependent profile to the edge
@@ -600,11 +631,14 @@ changed requirement of the grade and not a figure carried over. With every
 profile dependent, each packet holds its tag for 2R + 32 ns. Full rate held
 for a constant round trip of 496 ns (run ``tag_limit``), and the grade
 promises it up to 480 ns with no spread. Where round trips vary from R - S to
-R, full rate held for R + 2S up to 488 ns in the worst order found (476 to
-480 ns, run ``spread_short``), and with 448 to 480 ns in that order the block
-accepted 939 descriptors per 1,000 packet cycles (run ``spread_limit``). Full
-rate holds for any mix when round trips lie within 80 to 480 ns and at most
-half the profiles are dependent (run ``mixed``).
+R, full rate held for R + 2S up to 488 ns (476 to 480 ns, run
+``spread_short``), and with 448 to 480 ns the block accepted 939 descriptors
+per 1,000 packet cycles (run ``spread_limit``). Both figures were measured
+with the one arrangement of round trips that the specification describes
+(section Round-trip spread) and are not bounds for other arrangements. Full
+rate holds for any mix of round trips within 80 to 480 ns when at most half of
+the packets, spread through the stream, use a dependent profile (run
+``mixed``).
 
 At a constant round trip of 600 ns the 256 tags limit the block to 832
 descriptors per 1,000 packet cycles, about 208 Mpps, which is still above the
@@ -683,8 +717,8 @@ Registers
 Registers are 64 bits. Unused bits read as zero and ignore writes. Tick
 values are in units of 20 ns. In the 1 GHz grade a tick is 16 ns, and the
 defaults below are 832 ns and 2,048 ns (see `Full-rate bound of the 1 GHz
-grade`_). Release 3.1 has other defaults for ``TIMEOUT`` and ``DRAIN_LIMIT``,
-given under `Defaults by release`_.
+grade`_). Releases 3.1, 4.0 and 4.1 have other defaults for ``TIMEOUT`` and
+``DRAIN_LIMIT``, given under `Defaults by release`_.
 
 .. list-table::
    :header-rows: 1
@@ -707,12 +741,12 @@ given under `Defaults by release`_.
    * - 0x0002
      - ``TIMEOUT``
      - RW
-     - 52 (64 in release 3.1)
+     - 52 (64 in releases 3.1, 4.0 and 4.1)
      - [7:0] response timeout in ticks (1,040 ns)
    * - 0x0003
      - ``DRAIN_LIMIT``
      - RW
-     - 128 (160 in release 3.1)
+     - 128 (160 in releases 3.1, 4.0 and 4.1)
      - [7:0] longest response lifetime in ticks (2,560 ns)
    * - 0x0004
      - ``STATUS``
@@ -777,18 +811,26 @@ Defaults by release
      - 1 GHz
      - 64 ticks (1,024 ns)
      - 160 ticks (2,560 ns)
+   * - 4.0
+     - 1 GHz
+     - 64 ticks (1,024 ns)
+     - 160 ticks (2,560 ns)
+   * - 4.1
+     - 1 GHz
+     - 64 ticks (1,024 ns)
+     - 160 ticks (2,560 ns)
 
-Release 3.1 gives the PHY the 800 MHz grade's answer lifetime of 2,560 ns at
-reset. Read ``TIMEOUT`` after ``rst_n`` to tell release 3.1 from release 3.0,
-since the ``ID`` register is the same.
+Releases 3.1, 4.0 and 4.1 give the PHY the 800 MHz grade's answer lifetime of
+2,560 ns at reset. Read ``TIMEOUT`` after ``rst_n`` to tell releases 3.1, 4.0
+and 4.1 from release 3.0, since the ``ID`` register is the same.
 
-``TIMEOUT`` must never exceed ``DRAIN_LIMIT``, and with release 3.1's default
-``TIMEOUT`` of 64 ticks this orders the writes. To set a ``DRAIN_LIMIT`` below
-64 ticks, first write a ``TIMEOUT`` no larger than the new ``DRAIN_LIMIT``,
-then write ``DRAIN_LIMIT``. A ``DRAIN_LIMIT`` that software set before
-``rst_n`` is lost in the reset: write it again after the drain, ``TIMEOUT``
-first. Release 3.0 allowed a ``DRAIN_LIMIT`` of 52 to 63 ticks without a
-``TIMEOUT`` write, and release 3.1 does not.
+``TIMEOUT`` must never exceed ``DRAIN_LIMIT``, and with the default
+``TIMEOUT`` of 64 ticks of releases 3.1, 4.0 and 4.1 this orders the writes.
+To set a ``DRAIN_LIMIT`` below 64 ticks, first write a ``TIMEOUT`` no larger
+than the new ``DRAIN_LIMIT``, then write ``DRAIN_LIMIT``. A ``DRAIN_LIMIT``
+that software set before ``rst_n`` is lost in the reset: write it again after
+the drain, ``TIMEOUT`` first. Release 3.0 allowed a ``DRAIN_LIMIT`` of 52 to
+63 ticks without a ``TIMEOUT`` write, and releases 3.1, 4.0 and 4.1 do not.
 
 A profile row is written in four register writes, words 0 to 3, to the same
 table and profile. Words 0 to 2 are held in the block; the write of word 3 writes
@@ -843,12 +885,29 @@ rising edge of its domain's clock at which the input is sampled high: ``clk_core
 for ``rst_n``, ``clk_link_out`` for ``rst_link_n`` and ``clk_ring`` for
 ``rst_ring_n``.
 
-While ``rst_n`` is low, ``pkt_desc_ready``, ``pkt_res_valid`` and
-``lnk_tx_valid`` are low. While ``rst_link_n`` is low, ``lnk_tx_valid`` is low.
-While ``rst_ring_n`` is low, ``ring_out_valid`` is low. No port takes a transfer
-while the logic behind it is in reset. ``rst_n`` is synchronized once on the
-core clock, and the packet and link logic leave reset in the same packet cycle.
-A descriptor offered in the first packet cycle after the drain is accepted.
+Because of the synchronizers, the ports react to the fall of a reset input a
+few cycles late. Call the first ``clk_core`` edge that samples ``rst_n`` low
+edge C. The last packet edge at which a descriptor or a result can be
+transferred is the first one at least three core cycles after edge C, 3 to 6
+core cycles after it. ``pkt_desc_ready`` is low from that edge until the end
+of the drain, and ``pkt_res_valid`` until the first result after the reset. A
+descriptor transferred there is lost with every other packet in flight and
+gets no result. The same edge is the
+last ``clk_link_out`` edge that can launch a request word.
+
+After ``rst_link_n`` falls, a request word can still be launched at the first
+and second ``clk_link_out`` edges, and ``lnk_tx_valid`` is low from the third.
+A word launched then may or may not reach the PHY. After ``rst_ring_n`` falls,
+``ring_out_valid`` is low from the third ``clk_ring`` edge. These counts take
+the first edge after a fall as the one that samples it. A fall too close to
+that edge is seen one cycle of the synchronizing clock later, and for
+``rst_link_n`` that clock is ``clk_core``.
+
+No port takes a transfer while the logic behind it is in reset. ``rst_n`` is
+synchronized once on the core clock, and the packet and link logic leave reset
+in the same packet cycle. ``pkt_desc_ready`` rises at the packet edge 4,102 to
+4,105 core cycles after the edge that ends ``rst_n``, depending on the phase,
+so a descriptor offered in the first packet cycle after the drain is accepted.
 A response sampled at the first ``clk_link_out`` edge after ``rst_link_n``
 ends is taken, and a ring frame whose first word is sampled at the first
 ``clk_ring`` edge after ``rst_ring_n`` ends is handled.

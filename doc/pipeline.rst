@@ -135,8 +135,10 @@ hold a packet, which the full-rate bound of the interface relies on.
 the drain after ``rst_n`` is over. It does not look at tags or entries.
 
 Configuration reads and writes of the profile tables are served in phase 2,
-once for each rising ``prof_req``. ``prof_done`` is high in the following
-phase 0 and read data is valid with it.
+once for each rising ``prof_req``. A write waits until the descriptors that
+were in the input buffer at its first phase 2 have been taken, so that each of
+them reads the rows it was accepted with. ``prof_done`` is high in the
+following phase 0 and read data is valid with it.
 
 Tag context word:
 
@@ -167,12 +169,12 @@ Tag allocator
 -------------
 
 Each tag has these flops: busy, stage, waiting, quarantine, expired, resend,
-free, a 2-bit send count, a 4-bit generation and an 8-bit send stamp.
-``rst_n`` clears every generation, so the first request of a tag after a
-reset carries generation 1. This is safe because the drain after the reset
-outlasts ``DRAIN_LIMIT`` and every answer is dropped while it runs. A freed
-tag keeps its generation. The send stamp has no reset, because it is only
-read for a tag that is waiting or held, and both flags are cleared by the
+free, drained, a 2-bit send count, a 4-bit generation and an 8-bit
+send stamp. ``rst_n`` clears every generation, so the first request of a tag
+after a reset carries generation 1. This is safe because the drain after the
+reset outlasts ``DRAIN_LIMIT`` and every answer is dropped while it runs. A
+freed tag keeps its generation. The send stamp has no reset, because it is
+only read for a tag that is waiting or held, and both flags are cleared by the
 reset.
 
 Three pickers choose one tag from a 256-bit vector: the free list, the
@@ -181,9 +183,11 @@ searches the 16 group summaries in one cycle and the lanes of the chosen group
 in the next, and clears the chosen bit at the pick. It can deliver a tag every
 two cycles.
 
-Ticks are counted in 16 valid core cycles, and the tick count stops while the
-link is in reset, which holds every age. A sweep reads one group of 16 tags per
-cycle, so every tag is seen once per tick.
+Ticks are counted in 16 valid core cycles. The tick count stops while the link
+is in reset, which holds every age, one tick late: a tick is counted at the
+end of a sweep lap only when the link was out of reset at the end of the lap
+before. A sweep reads one group of 16 tags per cycle, so every tag is seen once
+per tick.
 
 .. list-table::
    :header-rows: 1
@@ -191,8 +195,8 @@ cycle, so every tag is seen once per tick.
    * - Step
      - Work
    * - 1
-     - Snapshot waiting, busy, quarantine and stamp of the group under the
-       sweep position.
+     - Snapshot waiting, busy, quarantine, drained, stamp and the tick count
+       of the group under the sweep position.
    * - 2
      - Compare the age (tick count minus stamp) with ``TIMEOUT`` for waiting
        tags and with ``DRAIN_LIMIT`` for held tags.
@@ -200,13 +204,21 @@ cycle, so every tag is seen once per tick.
      - For each timed-out tag that is still waiting and not answered in the
        same cycle, clear waiting and set quarantine. Before the fourth send,
        queue the resend at once (generation and send count advance). After
-       the fourth, mark the tag for the matcher to abandon. Free the first
-       held tag whose drain limit has passed.
+       the fourth, mark the tag for the matcher to abandon. Mark every held
+       tag whose drain limit has passed as drained, and free every drained
+       tag whose packet has completed.
 
 The stamp of a send is the tick of the first sweep of its group that will see
-it. A timeout therefore fires between ``16 * TIMEOUT`` and
-``16 * TIMEOUT + 16`` core cycles after the send and takes effect two cycles
-later. The drain after ``rst_n`` is 4,096 valid core cycles.
+it, written in the cycle after the send's load cycle. That sweep comes after
+one wrap of the sweep position at most, and the wrap counts a tick exactly
+when the link was out of reset at the wrap before, which is known when the
+stamp is written. The stamp therefore stays right when a link reset stops the
+tick count in between. The snapshot falls 2 to 17 cycles after the load cycle
+of the send, so a timeout is applied 16 x ``TIMEOUT`` + 4 to 16 x ``TIMEOUT``
++ 19 cycles after it outside a link reset. A drained tag stays drained until
+it is freed or sent again, however long its packet takes to complete, and
+several held tags of one group can be freed in the same step. The drain after
+``rst_n`` is 4,096 valid core cycles.
 
 Resends queued by the sweep can come 16 at a time. They are reported on
 ``resend_inc`` one per cycle, in cycles where the matcher reports none, so the
@@ -497,9 +509,6 @@ Behaviour where the interface leaves a choice
   completed, not for an abandoned one.
 * A resend becomes eligible two to three cycles after it is queued, so a first
   request can take the link slot that starts in that window.
-* A send loaded just before ``rst_link_n`` reaches the core can be lost in the
-  port register. Its timeout resends it after the release, and that send is
-  counted.
 * ``pkt_desc_ready`` falls when the input buffer is full, not when the last
   tag or reorder-buffer entry is taken. Up to two accepted descriptors can
   therefore wait in the buffer for a tag or an entry.

@@ -84,6 +84,22 @@ stopped at a clock-class inverter (``CKINVDCx16``) that timing repair had put
 on a hop of chain 4; the chains shift intact in the own scan check. The check
 was mended, with a test, in the release commit.
 
+Known limitations of release 4.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Five RTL faults, mended in release 4.1 (section Release 4.1), are in this
+  release. A descriptor that waits in the input buffer for a tag or a
+  reorder-buffer entry builds from profile rows written after it was
+  accepted. A send made in the last core cycles before ``rst_link_n`` is seen
+  low can time out at the release, so the search is sent again and its
+  answer counted stale, or abandoned if it was the fourth send. With
+  ``DRAIN_LIMIT`` above about 240 ticks, held tags can return to the free list
+  hundreds of ticks late. The reset assertion in ``tsq_clocks`` fails in
+  simulation when ``rst_link_n`` is released a few ns after ``rst_n``. A
+  descriptor can be transferred at the packet edge at which the packet logic
+  already applies ``rst_n``, and is dropped.
+* The limitations of release 3.0 below stand.
+
 Release 3.1
 -----------
 
@@ -289,6 +305,19 @@ written again from the same finished layouts, and the check passed on both.
 Known limitations of release 3.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+These hold for release 3.1 as well.
+
+* Five RTL faults, mended in release 4.1 (section Release 4.1), are in this
+  release. A descriptor that waits in the input buffer for a tag or a
+  reorder-buffer entry builds from profile rows written after it was
+  accepted. A send made in the last core cycles before ``rst_link_n`` is seen
+  low can time out at the release, so the search is sent again and its
+  answer counted stale, or abandoned if it was the fourth send. With
+  ``DRAIN_LIMIT`` above about 240 ticks, held tags can return to the free list
+  hundreds of ticks late. The reset assertion in ``tsq_clocks`` fails in
+  simulation when ``rst_link_n`` is released a few ns after ``rst_n``. A
+  descriptor can be transferred at the packet edge at which the packet logic
+  already applies ``rst_n``, and is dropped.
 * Everything that release 2.0 leaves open stays open: the round-trip bound
   (full rate up to 480 ns, 832 per 1,000 at 600 ns), the times in ticks,
   typical-only SRAM views, the sampled DRC windows, the RTL check's random
@@ -402,6 +431,17 @@ notes (section 1 GHz grade) give the figures and the runs that measured them.
 Known limitations of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+* Five RTL faults, mended in release 4.1 (section Release 4.1), are in this
+  release. A descriptor that waits in the input buffer for a tag or a
+  reorder-buffer entry builds from profile rows written after it was
+  accepted. A send made in the last core cycles before ``rst_link_n`` is seen
+  low can time out at the release, so the search is sent again and its
+  answer counted stale, or abandoned if it was the fourth send. With
+  ``DRAIN_LIMIT`` above about 240 ticks, held tags can return to the free list
+  hundreds of ticks late. The reset assertion in ``tsq_clocks`` fails in
+  simulation when ``rst_link_n`` is released a few ns after ``rst_n``. A
+  descriptor can be transferred at the packet edge at which the packet logic
+  already applies ``rst_n``, and is dropped.
 * Full rate at 600 ns of round trip is not possible (above). The bound of
   R + 2S up to 488 ns is the worst arrangement found, not a proven worst.
 * The SRAM views are typical only, so paths through the SRAMs and their
@@ -533,6 +573,17 @@ to 51 ps on the same pins).
 Known limitations of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+* Five RTL faults, mended in release 4.1 (section Release 4.1), are in this
+  release. A descriptor that waits in the input buffer for a tag or a
+  reorder-buffer entry builds from profile rows written after it was
+  accepted. A send made in the last core cycles before ``rst_link_n`` is seen
+  low can time out at the release, so the search is sent again and its
+  answer counted stale, or abandoned if it was the fourth send. With
+  ``DRAIN_LIMIT`` above about 240 ticks, held tags can return to the free list
+  hundreds of ticks late. The reset assertion in ``tsq_clocks`` fails in
+  simulation when ``rst_link_n`` is released a few ns after ``rst_n``. A
+  descriptor can be transferred at the packet edge at which the packet logic
+  already applies ``rst_n``, and is dropped.
 * Full rate with every profile dependent holds at 600 ns only for a spread of
   about 5 ns in the worst arrangement of round trips found (section Full-rate
   bound), and resends at full load with every profile dependent each cost a
@@ -622,6 +673,17 @@ What was not checked in release 1.0, or rests on estimates
 Known limitations of release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+* Five RTL faults, mended in release 4.1 (section Release 4.1), are in this
+  release. A descriptor that waits in the input buffer for a tag or a
+  reorder-buffer entry builds from profile rows written after it was
+  accepted. A send made in the last core cycles before ``rst_link_n`` is seen
+  low can time out at the release, so the search is sent again and its
+  answer counted stale, or abandoned if it was the fourth send. With
+  ``DRAIN_LIMIT`` above about 240 ticks, held tags can return to the free list
+  hundreds of ticks late. The reset assertion in ``tsq_clocks`` fails in
+  simulation when ``rst_link_n`` is released a few ns after ``rst_n``. A
+  descriptor can be transferred at the packet edge at which the packet logic
+  already applies ``rst_n``, and is dropped.
 * The first descriptor after ``rst_n``, and the first that waits for a full
   ROB, are taken one packet cycle late, and the first request of such a
   packet reaches the PHY 16 core cycles after acceptance rather than 12

@@ -442,8 +442,9 @@ flop with an asynchronous reset. The synchronizers are built from plain flops
 with the raw reset on the first flop's data input, so no asynchronous reset pin
 is used anywhere. The profile tables are not reset. The tag generations return to 0, which the post-reset drain makes safe.
 
-The drain covers every answer to a request sent before the reset. A request
-leaves the port no later than the reset, and the PHY must answer within
+The drain covers every answer to a request sent before the reset. The last
+request leaves the port 3 to 6 core cycles after the first ``clk_core`` edge
+that samples ``rst_n`` low, before the release, and the PHY must answer within
 ``DRAIN_LIMIT`` ticks or never. The largest ``DRAIN_LIMIT`` is 255 ticks
 (5,100 ns), and the drain is 256 ticks (5,120 ns), so the last possible
 answer arrives at least one tick before the drain ends.
