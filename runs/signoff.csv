@@ -130,3 +130,29 @@ kumasi_tsq_3_1,setup_slack_ns,0.044579
 kumasi_tsq_3_1,synth_cells,68498
 kumasi_tsq_3_1,timed_endpoints,63874
 kumasi_tsq_3_1,wire_length_um,789657
+kumasi_tsq_4_1,bench_held_tag_reuse_cycles,2584
+kumasi_tsq_4_1,bench_idle_end_ns,41800
+kumasi_tsq_4_1,bench_idle_start_ns,41000
+kumasi_tsq_4_1,bench_packets_per_kcycle,1000
+kumasi_tsq_4_1,bench_resend_cycles,1048
+kumasi_tsq_4_1,bench_rob_cover_backlog,511
+kumasi_tsq_4_1,bench_rob_cover_head_cycles,2044
+kumasi_tsq_4_1,bench_rob_cover_ready_low,0
+kumasi_tsq_4_1,bench_rob_cover_resend_cycles,1048
+kumasi_tsq_4_1,bench_spread_packets_per_kcycle,1000
+kumasi_tsq_4_1,bench_sustained_end_ns,39920
+kumasi_tsq_4_1,bench_sustained_start_ns,23920
+kumasi_tsq_4_1,bench_turnaround_cycles,8
+kumasi_tsq_4_1,cell_area_um2,12174.1
+kumasi_tsq_4_1,core_area_um2,44789.8
+kumasi_tsq_4_1,die_area_um2,46674.7
+kumasi_tsq_4_1,excepted_endpoints,380
+kumasi_tsq_4_1,exceptions,12
+kumasi_tsq_4_1,hold_slack_ns,0.005917
+kumasi_tsq_4_1,max_delays_ns,1
+kumasi_tsq_4_1,period_ns,1
+kumasi_tsq_4_1,power_mw,83.8162
+kumasi_tsq_4_1,setup_slack_ns,0.089053
+kumasi_tsq_4_1,synth_cells,71771
+kumasi_tsq_4_1,timed_endpoints,65088
+kumasi_tsq_4_1,wire_length_um,870150
