@@ -1017,3 +1017,43 @@ In scan shift every clock gate is open, as before, and the eight chains keep
 their lengths within one flop. A macro's read data now holds until the macro's
 next access instead of going unknown in the models, which a gate-level
 simulation of your own will show.
+
+
+Release 4.1
+-----------
+
+Release 4.1 (run ``release_4_1``) is release 4.0 with five RTL faults mended.
+Its ports, pins, pin order, die, macros, defaults and port constraints are
+release 4.0's, so it drops into the same slot. Its cells and wires are new, so
+take the whole set of run ``release_4_1`` (``make handoff RUN=release_4_1
+RELEASE=4.1``, also written by ``make signoff RELEASE=4.1``), and make test
+patterns for scan capture again from its netlist.
+
+What changes for you
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 4.0
+     - Release 4.1
+   * - Completion reply of a profile row write
+     - at once, and a descriptor waiting in the input buffer could build from
+       the new row
+     - after the descriptors buffered when the write arrived have been taken,
+       which waits while tags or reorder-buffer entries are short
+   * - ``rst_n`` at the packet ports
+     - a descriptor could be taken at the packet edge that applied the reset
+     - the ports close at the packet edge 3 to 6 core cycles after the first
+       core edge that samples ``rst_n`` low, before the logic enters reset
+   * - A send made just before ``rst_link_n``
+     - could time out at the release, to be resent or abandoned
+     - ages from its send; the ages stop and go on one tick after the link
+       state changes
+   * - Tags held after a timeout, with ``DRAIN_LIMIT`` above about 240 ticks
+     - could return to the free list hundreds of ticks late
+     - return at the first sweep after their limit
+   * - Simulation with assertions, ``rst_link_n`` released just after ``rst_n``
+     - the reset assertion failed
+     - passes

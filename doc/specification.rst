@@ -1363,6 +1363,53 @@ late. The read watch (``make read-watch``, outside sign-off) runs the
 testbench with copies of the macro models whose read data is unknown from the
 first ungated edge after a read, so that a capture one cycle late fails.
 
+Release 4.1
+-----------
+
+Release 4.1 is release 4.0 with five faults of its RTL mended (run
+``release_4_1``, ``make signoff RELEASE=4.1`` against
+``signoff/kumasi_tsq_4_1.toml``, which takes release 4.0's limits). Its ports,
+pins, die, macros and defaults are release 4.0's, and every target of release
+4.0 stands. The interface document states the behaviour that the mends give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+     - Reason
+   * - ``tsq_builder``
+     - A profile write is served once the descriptors buffered when it arrived
+       have been taken (two-bit count ``write_ahead``)
+     - A descriptor reads the profile rows when it is taken, and must build
+       from the rows it was accepted with
+   * - ``tsq_tag_alloc``
+     - The tick count is advanced at a wrap of the sweep position only when
+       the link was out of reset at the wrap before (``tick_run``)
+     - The stamp predicts the tick of a send's first sweep, which a tick count
+       that stopped at once could miss by one, giving an age of 255
+   * - ``tsq_tag_alloc``
+     - A held tag is marked drained at the first sweep at which its age
+       reaches ``DRAIN_LIMIT`` (256 ``drained`` flops), and every drained tag
+       of a group is freed in one step
+     - The 8-bit age reaches the limit only within 256 - ``DRAIN_LIMIT`` ticks
+       a lap, so a hold could outlast its limit by laps
+   * - ``tsq_clocks``, ``tsq_pkt_in``, ``tsq_pkt_out``
+     - The packet ports' ready and valid take ``port_open``, the synchronized
+       ``rst_n`` at the ends of phases 0 and 2, and the block enters reset at
+       the end of the phase 0 after the packet edge that sees it low
+       (``port_shut``); the phase rule keeps its own reset flag
+     - No port may transfer while the logic behind it is in reset
+   * - ``tsq_clocks``
+     - The reset assertion allows the link to stay in reset when the core
+       leaves it only if ``rst_link_n`` was low in the release slot
+     - The resets are independent, and the old assertion failed when
+       ``rst_link_n`` rose just after ``rst_n``
+
+The mends add about 300 um2 of cells. At high synthesis effort
+(``tools/synth_4_1.tcl``) release 4.1 has 10,089 um2 of cells and a starting
+utilization of 60.88%, within the compact outline's 59% to 61%.
+
 Known risks
 -----------
 

@@ -46,3 +46,6 @@ release_3_1,2026-12-21,gds,37.4,0.0,12.2,0,0,11829.2,release 3.1: tap net4177 wi
 lp_t1,2026-12-21,gds,43.7,0.0,12.1,0,0,,release 4.0 first layout: SRAM gates beside their macros and tag group gates on the root ring; DEF 703b0184; sign-off power 83.64 mW; whole sign-off failed only the clock slew at TT (62.94 ps at the divider flops from a one-stage trunk); area not kept as the sign-off folder was reused
 lp_t2,2026-12-21,gds,63.5,0.0,12.1,0,0,11809.0,release 4.0 with two trunk stages from the same placement; DEF cd438910; sign-off clocks slack and electrical pass with 37.39 ps worst clock slew; the same layout as release_4_0
 release_4_0,2026-12-21,gds,63.5,0.0,12.1,0,0,11809.0,release 4.0: working-tree sign-off SIGNOFF PASS kumasi_tsq_1000_lp 30 passed (recording run); 83.66 mW; setup +74.9 ps hold +6.0 ps at sign-off; 1787 hold cells; core insertion 345.9 ps
+fix_t1,2026-12-22,gds,39.1,0.0,12.1,0,0,12586,release 4.1 first layout in a clone of 0bf9120: per-tag send flags stamped by the sweep; recording sign-off SIGNOFF PASS kumasi_tsq_4_1 30 passed; 84.49 mW; setup +58.6 ps hold +5.9 ps at sign-off; floorplan check failed starting utilization 61.57% and clock report failed core insertion 350.7 ps
+fix_t2,2026-12-22,gds,33.6,0.0,12.1,0,0,,release 4.1 with port_open taken at the ends of phases 0 and 2; medium synthesis effort; not signed off as its starting utilization was fix_t1's; area not kept as the folder was rebuilt as release_4_1
+release_4_1,2026-12-23,gds,91.8,0.0,12.2,0,0,12174,release 4.1: lagged tick count instead of per-tag send flags and high synthesis effort; starting utilization 60.88%; DEF 6931cc90; clean-clone recording sign-off SIGNOFF PASS kumasi_tsq_4_1 30 passed; 83.82 mW; setup +89.1 ps hold +5.9 ps at sign-off; 1953 hold cells; core insertion 343.9 ps
