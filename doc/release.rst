@@ -1,7 +1,8 @@
 Kumasi-TSQ releases
 ===================
 
-Each release is named by the commit that builds it. Release 4.0 is the
+Each release is named by the commit that builds it. Release 4.1 is release
+4.0 with five RTL faults mended. Release 4.0 is the
 compact outline at lower power, with a clock gate for each macro and for each
 group of 16 tags. Release 3.1 is the
 compact outline with the defaults of ``TIMEOUT`` and ``DRAIN_LIMIT`` set from
@@ -9,6 +10,99 @@ the times in ns, made by a metal-only change of release 3.0. Release 3.0 is
 the 1 GHz grade in the compact outline. Release 2.0 is the first release of
 the 1 GHz grade. Release 1.1 is the current release of the 800 MHz grade, and
 releases 1.0 to 3.0 can still be built from the same checkout.
+
+Release 4.1
+-----------
+
+Release 4.1 (run ``release_4_1``) is release 4.0 with five faults of its RTL
+mended, each against the interface document. The RTL change is the patch
+``corrections/1_rtl.patch`` on a copy of release 4.0's sources, the bench
+cases are ``corrections/2_bench.patch``, and the layout is new, in release
+4.0's floorplan with its layout settings, from a synthesis at high effort
+(``tools/synth_4_1.tcl``). The sign-off configuration
+``signoff/kumasi_tsq_4_1.toml`` takes release 4.0's limits and holds the
+ports, pins, pin order and die to release 4.0's DEF. Build it with ``make
+signoff RELEASE=4.1``. The runs are recorded in ``runs/corrections.rst``.
+
+The mends:
+
+* A profile write is served only once the descriptors that were buffered when
+  it arrived have been taken, so each builds from the rows it was accepted
+  with. The completion reply of a write can therefore wait while tags or
+  reorder-buffer entries are short.
+* The tick count that ages sends and held tags stops one sweep lap after
+  ``rst_link_n`` is seen low and goes on one lap after it is seen high. A
+  send's stamp, which predicts the tick of its first sweep, then stays right
+  across a link reset, so a send made in the last cycles before the reset no
+  longer times out at the release.
+* A held tag is marked drained when its age first reaches ``DRAIN_LIMIT``,
+  and the sweep frees every drained tag of a group at once, so no hold
+  outlasts its limit at any ``DRAIN_LIMIT``.
+* The reset assertion in ``tsq_clocks`` allows the link to stay in reset when
+  the core leaves it only if ``rst_link_n`` was low in the release slot, which
+  holds for every order and spacing of the two releases.
+* ``pkt_desc_ready`` and ``pkt_res_valid`` fall at the packet edge that first
+  sees ``rst_n`` low, and the core, packet and link logic enter reset at the
+  end of the next core cycle, so no packet port transfers while the logic
+  behind it is in reset. The last transfer comes 3 to 6 core cycles after the
+  first core edge that samples ``rst_n`` low.
+
+What came with it:
+
+* The bench adds five cases, each failing on release 4.0: ``profile_hold``,
+  ``longest_hold``, ``reset_spacing``, ``link_reset_send`` and
+  ``port_reset``, the last with the port reset watch (``make
+  port-reset-watch``), which reads the resets behind the packet ports and so
+  stays out of sign-off (``tb/README.rst``, section Release 4.1 cases).
+* ``make early`` takes each release's own sign-off configuration, where it
+  took release 1.0's for every release but 3.0, and CI runs it on release
+  4.1's placement and fails when it fails.
+* The interface document gives the reset lags, the timeout window, the lost
+  requests at a link reset, the type 2 resend and the abandoned result from
+  the port edges, and the defaults of releases 4.0 and 4.1.
+
+Verdict of release 4.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 4.1's sources, layout and recipe are those of commit a31ad1f, and
+commit f9d4b03 adds its 26 recorded sign-off figures. Two clean clones beside
+the lock folder, each with an empty build folder and ``HOME``, ran:
+
+* At commit a31ad1f, ``make signoff RELEASE=4.1 SIGNOFF_FLAGS=--record``,
+  uninterrupted in about 80 minutes while CI ran on the same machine. It
+  rebuilt release 4.0 (DEF cd438910, held to
+  ``corrections/release_4_0.sha256``), laid out run ``release_4_1`` (DEF
+  6931cc90, the same as the working tree's) and ended with ``SIGNOFF PASS
+  kumasi_tsq_4_1: 30 passed`` (record written, not compared) and
+  ``signoff: PASS``.
+* At commit f9d4b03, ``make signoff RELEASE=4.1``, uninterrupted in 66
+  minutes, with testbench builds of its own running beside it: the same
+  DEFs, ``SIGNOFF PASS kumasi_tsq_4_1: 31 passed`` (not applicable: antenna,
+  rebuilt, levels), with the lock, frozen (4 of 4 items), faults (4 of 4),
+  goals (8 of 8) and record (28 of 28 figures) checks, and ``signoff: PASS``
+  for the clock and hold reports, floorplan check, own checks, bench checks
+  with the read and port reset watches, exception list, port timing and its
+  comparison with sign-off, and the hand-off set with its check.
+
+``.ci/run`` passed 31 of 31 steps on a clean clone of commit a31ad1f. The
+whole sign-off of releases 1.0 to 4.0 was not run again; their sources and
+layout settings are unchanged, and release 4.0's DEF was rebuilt byte for
+byte in both clones.
+
+Known limitations of release 4.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A send or held tag whose time runs out during a link reset, or in the tick
+  after it, can time out or return up to one tick earlier, counted in time out
+  of reset, because the tick count stops and restarts one tick late.
+* The completion reply of a profile write waits while the descriptors
+  buffered before it wait for tags or entries, which can be as long as the PHY
+  holds its answers.
+* Two control mutants survive in the drained flags' update, and no bench case
+  makes a held tag complete after its age has passed 255 ticks, which is what
+  the drained flag is for (``TIMEOUT`` equal to ``DRAIN_LIMIT``). The mend was
+  checked by reading and by the sign-off runs, not by a case of its own.
+* The limitations of release 4.0 other than the five faults stand.
 
 Release 4.0
 -----------
