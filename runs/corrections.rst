@@ -116,6 +116,26 @@ Run ``release_4_1`` is the release.
      - 84.49 mW
      - 83.82 mW
 
-The ``release_4_1`` figures of sign-off are from ``--only
-slack,electrical,clocks,power`` on the working tree's layout, the same DEF as
-the release recipe's.
+The ``release_4_1`` figures are from the release recipe's sign-off in a
+clean clone of commit f9d4b03, on DEF 6931cc90, which the working tree's
+layout and the recording run of commit a31ad1f also gave.
+
+Sign-off of the release
+-----------------------
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 308 s
+   PASS  mutants      2 of 2 items passed, 1367 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF PASS kumasi_tsq_4_1: 31 passed; not applicable: antenna, rebuilt, levels
+   signoff: PASS, release 4.1: release 4.0 rebuilt and held to its hash, sign-off command with the frozen table and faults, ...
+
+Mutants: 27 of 30 and 15 of 20 caught. Survivors 110 and 112 (control) are
+``phase_valid`` stuck at 0 and inverted in the condition of the drained
+flags' update. No bench case makes a held tag complete after its age has
+passed 255 ticks, the case that the drained flag serves (``TIMEOUT`` equal
+to ``DRAIN_LIMIT`` with every send of a search unanswered), so these survive.
+A case for it was drafted but not built and run in time, and is not in the
+bench.
