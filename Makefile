@@ -26,6 +26,8 @@ LAYOUT_DIR := $(RUN_DIR)/layout
 # sources with the patches in low_power/, laid out afresh in the compact die (low_power/low_power.mk).
 # Release 4.1 (RELEASE=4.1, run release_4_1) is release 4.0 with five RTL faults mended: release 4.0's
 # sources with the patches in corrections/, laid out afresh in the compact die (corrections/corrections.mk).
+# Release 4.2 (RELEASE=4.2, run release_4_2) is release 4.1 with three RTL faults mended: release 4.1's
+# sources with the patches in mends/, laid out afresh in the compact die (mends/mends.mk).
 RELEASE ?= 1.1
 FLOW_GRADE_SETTINGS :=
 BASE_RUN := release
@@ -35,11 +37,13 @@ COMPACT_RUN := release_3_0
 COMPACT_ECO_RUN := release_3_1
 LOW_POWER_RUN := release_4_0
 CORRECTIONS_RUN := release_4_1
+MENDS_RUN := release_4_2
 ECO_SRC := $(BUILD_DIR)/eco/src
 GRADE_SRC := $(BUILD_DIR)/grade_1000/src
 COMPACT_ECO_SRC := $(BUILD_DIR)/compact_eco/src
 LOW_POWER_SRC := $(BUILD_DIR)/low_power/src
 CORRECTIONS_SRC := $(BUILD_DIR)/corrections/src
+MENDS_SRC := $(BUILD_DIR)/mends/src
 SIGNOFF_CONFIG.1.0 := signoff/kumasi_tsq.toml
 SIGNOFF_CONFIG.1.1 := signoff/kumasi_tsq_1_1.toml
 SIGNOFF_CONFIG.2.0 := signoff/kumasi_tsq_1000.toml
@@ -47,6 +51,7 @@ SIGNOFF_CONFIG.3.0 := signoff/kumasi_tsq_1000_compact.toml
 SIGNOFF_CONFIG.3.1 := signoff/kumasi_tsq_3_1.toml
 SIGNOFF_CONFIG.4.0 := signoff/kumasi_tsq_1000_lp.toml
 SIGNOFF_CONFIG.4.1 := signoff/kumasi_tsq_4_1.toml
+SIGNOFF_CONFIG.4.2 := signoff/kumasi_tsq_4_2.toml
 ifeq ($(RELEASE),1.0)
 SRC_ROOT := .
 RTL_LIST := rtl/files.f
@@ -82,8 +87,14 @@ RTL_LIST := $(CORRECTIONS_SRC)/files.f
 SYNTH_SETTINGS := tools/synth_4_1.tcl
 FLOW_GRADE_SETTINGS := $(CURDIR)/low_power/flow.tcl
 COMPACT_SETTINGS := grade_1000/flow.tcl compact/flow.tcl compact/pins.def
+else ifeq ($(RELEASE),4.2)
+SRC_ROOT := $(MENDS_SRC)
+RTL_LIST := $(MENDS_SRC)/files.f
+SYNTH_SETTINGS := tools/synth_4_1.tcl
+FLOW_GRADE_SETTINGS := $(CURDIR)/low_power/flow.tcl
+COMPACT_SETTINGS := grade_1000/flow.tcl compact/flow.tcl compact/pins.def
 else
-$(error RELEASE is 1.0, 1.1, 2.0, 3.0, 3.1, 4.0 or 4.1, not $(RELEASE))
+$(error RELEASE is 1.0, 1.1, 2.0, 3.0, 3.1, 4.0, 4.1 or 4.2, not $(RELEASE))
 endif
 SIGNOFF_CONFIG := $(SIGNOFF_CONFIG.$(RELEASE))
 
@@ -359,3 +370,4 @@ include compact/compact.mk
 include compact_eco/compact_eco.mk
 include low_power/low_power.mk
 include corrections/corrections.mk
+include mends/mends.mk

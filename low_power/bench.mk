@@ -5,15 +5,15 @@
 # A gated macro keeps its read data until its next access, so a capture one cycle late passes with
 # the locked models whenever that cycle has no access. The watch runs the bench with strict copies
 # of the models, whose read data is x from the first core clock edge after the read. It stays out
-# of sign-off because the copies name the bench's clock, and it reads the sources of release 4.0 or
-# 4.1 as they stand, so build them first. Run it as make read-watch RELEASE=4.0 (or 4.1), with
-# READ_WATCH_SRC set to check another copy of the sources.
+# of sign-off because the copies name the bench's clock, and it reads the sources of release 4.0,
+# 4.1 or 4.2 as they stand, so build them first. Run it as make read-watch RELEASE=4.0 (or 4.1 or
+# 4.2), with READ_WATCH_SRC set to check another copy of the sources.
 READ_WATCH_SRC ?= $(LOW_POWER_SRC)
 READ_WATCH_DIR ?= $(BENCH_DIR)/read_watch
 READ_WATCH_RUNS := workload resets ring mixed
 
 read-watch:
-	@case "$(RELEASE)" in 4.0|4.1) ;; *) echo "read-watch: FAIL the macro gates are in releases 4.0 and 4.1 only, run it with RELEASE=4.0 or 4.1"; exit 1;; esac
+	@case "$(RELEASE)" in 4.0|4.1|4.2) ;; *) echo "read-watch: FAIL the macro gates are in releases 4.0 to 4.2 only, run it with RELEASE=4.0, 4.1 or 4.2"; exit 1;; esac
 	@test -f $(READ_WATCH_SRC)/files.f -a -f $(READ_WATCH_SRC)/tb/tsq_tb.sv \
 		|| { echo "read-watch: FAIL no sources in $(READ_WATCH_SRC), build them with make low-power-sources"; exit 1; }
 	@mkdir -p $(READ_WATCH_DIR)

@@ -120,6 +120,7 @@ handoff_run.3.0 := $(COMPACT_RUN)
 handoff_run.3.1 := $(COMPACT_ECO_RUN)
 handoff_run.4.0 := $(LOW_POWER_RUN)
 handoff_run.4.1 := $(CORRECTIONS_RUN)
+handoff_run.4.2 := $(MENDS_RUN)
 release_run := $(if $(filter command line,$(origin RUN)),$(RUN),$(handoff_run.$(RELEASE)))
 release_signoff_dir := $(if $(filter file,$(origin HANDOFF_SIGNOFF_DIR)),$(BUILD_DIR)/signoff-$(release_run),$(HANDOFF_SIGNOFF_DIR))
 release_def := $(BUILD_DIR)/$(release_run)/final/kumasi_tsq.def
