@@ -86,6 +86,16 @@ is loaded from that count as soon as the flag rises. In a four-state
 simulation the phase is therefore known after reset even when the pulse comes
 in the first cycle of ``rst_n``.
 
+The logic also holds in a cycle whose phase is not the one that it expects
+next. A pulse that comes after ``phase_reset`` has risen but before the logic
+has entered reset loads the phase at once, which can skip or repeat a phase.
+``phase_valid`` is then 0 until the count comes round to the phase after the
+last valid one (``expect_phase``), so every unit sees its phases in order, as
+through a slip. The divided clocks move with the phase as the rule states.
+After eight cycles of ``core_rst`` (``reset_age``) the logic holds the reset
+state, which suits any phase, and the check is dropped, which also lets a
+four-state simulation leave its unknown start.
+
 ``sync_slip`` is raised for a pulse outside reset in phase 0, 1 or 2. It stays
 high until one valid cycle has passed, so a consumer that acts only in valid
 cycles sees it exactly once.
@@ -102,8 +112,8 @@ Output           Set                                   Cleared
 ===============  ====================================  ======================================================
 ``phase_reset``  at once when ``rst_n`` is seen low    at the end of the first valid phase-2 cycle after
                                                        ``rst_n`` is seen high
-``port_open``    end of a valid phase 0 or 2 cycle,    end of a valid phase 0 or 2 cycle
-                 to the synchronized ``rst_n``
+``port_open``    at every core edge but a packet       at every core edge but a packet edge
+                 edge, to the synchronized ``rst_n``
 ``port_shut``    at each packet edge, to the inverse   at each packet edge
                  of ``port_open``
 ``core_rst``     end of the valid phase-0 cycle that   with ``phase_reset``
@@ -128,11 +138,13 @@ their own clocks, so a zero-delay simulation and the cells agree on when they
 are seen.
 
 The packet ports close before the logic behind them enters reset.
-``port_open`` copies the synchronized ``rst_n`` at the end of each valid phase
-0 or 2 cycle, like every core signal that the packet domain reads.
+``port_open`` copies the synchronized ``rst_n`` at every core edge that is not
+a packet edge, so no packet edge sees it change. It is therefore low from the
+second or third edge after the core edge that first samples ``rst_n`` low, before
+any packet edge that a ``div_sync`` pulse can bring from the third.
 ``pkt_desc_ready`` and ``pkt_res_valid`` take it into their next value, so both
-fall at the first packet edge that samples it low, 3 to 6 core cycles after the
-core edge that first samples ``rst_n`` low. ``port_shut`` is set at the same
+fall at the first packet edge at least three core cycles after that edge, 3 to
+6 core cycles after it, or up to 8 when a pulse keeps the packet clock high. ``port_shut`` is set at the same
 edge, and core, packet and link enter reset at the end of the phase 0 that
 follows. A descriptor or result
 transferred at that edge is transferred out of reset, and the descriptor is

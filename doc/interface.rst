@@ -259,7 +259,12 @@ builds the packet clock in the same way.
 * While ``rst_n`` is asserted, a cycle with ``S`` high makes the next core cycle
   phase 0. Every user of the block pulses ``div_sync`` for one core cycle while
   ``rst_n`` is low, and holds ``rst_n`` low for at least 8 core cycles after that
-  pulse. Before the first such pulse the divided clocks are undefined.
+  pulse. Before the first such pulse the divided clocks are undefined. The
+  block sees ``rst_n`` through a synchronizer (see `Resets`_), so time the
+  pulse for ``S`` to come two or more core cycles after the first core edge
+  that samples ``rst_n`` low. An ``S`` in either of the two cycles before that
+  counts as out of phase, as below, and the phase follows the rule from the
+  third core cycle after that edge.
 * Outside reset, ``S`` in a cycle of phase 3 (in phase) changes nothing.
 * Outside reset, ``S`` in a cycle of phase *p* = 0, 1 or 2 (out of phase)
   repeats phase *p* for *p* + 1 further core cycles, after which the count
@@ -271,7 +276,12 @@ builds the packet clock in the same way.
 
 Apart from that restart of the count, nothing in the block moves in a held
 cycle: no port transfer, memory access, timer tick or state change happens. A
-held cycle is invisible at the ports except as the stretched clocks. The
+held cycle is invisible at the ports except as the stretched clocks.
+
+A pulse in reset can come before the logic has entered reset, which it does a
+few cycles after ``rst_n`` is sampled low. The clocks then move as the rule
+states, and the logic holds, as in a held cycle, until the count comes round to
+the phase that it expects next, so it never runs a phase out of order. The
 latencies in core cycles given elsewhere in this document leave held cycles
 out, so each held cycle within one adds a core cycle to it.
 
@@ -717,7 +727,7 @@ Registers
 Registers are 64 bits. Unused bits read as zero and ignore writes. Tick
 values are in units of 20 ns. In the 1 GHz grade a tick is 16 ns, and the
 defaults below are 832 ns and 2,048 ns (see `Full-rate bound of the 1 GHz
-grade`_). Releases 3.1, 4.0 and 4.1 have other defaults for ``TIMEOUT`` and
+grade`_). Releases 3.1 to 4.2 have other defaults for ``TIMEOUT`` and
 ``DRAIN_LIMIT``, given under `Defaults by release`_.
 
 .. list-table::
@@ -741,12 +751,12 @@ grade`_). Releases 3.1, 4.0 and 4.1 have other defaults for ``TIMEOUT`` and
    * - 0x0002
      - ``TIMEOUT``
      - RW
-     - 52 (64 in releases 3.1, 4.0 and 4.1)
+     - 52 (64 in releases 3.1 to 4.2)
      - [7:0] response timeout in ticks (1,040 ns)
    * - 0x0003
      - ``DRAIN_LIMIT``
      - RW
-     - 128 (160 in releases 3.1, 4.0 and 4.1)
+     - 128 (160 in releases 3.1 to 4.2)
      - [7:0] longest response lifetime in ticks (2,560 ns)
    * - 0x0004
      - ``STATUS``
@@ -819,18 +829,22 @@ Defaults by release
      - 1 GHz
      - 64 ticks (1,024 ns)
      - 160 ticks (2,560 ns)
+   * - 4.2
+     - 1 GHz
+     - 64 ticks (1,024 ns)
+     - 160 ticks (2,560 ns)
 
-Releases 3.1, 4.0 and 4.1 give the PHY the 800 MHz grade's answer lifetime of
-2,560 ns at reset. Read ``TIMEOUT`` after ``rst_n`` to tell releases 3.1, 4.0
-and 4.1 from release 3.0, since the ``ID`` register is the same.
+Releases 3.1 to 4.2 give the PHY the 800 MHz grade's answer lifetime of
+2,560 ns at reset. Read ``TIMEOUT`` after ``rst_n`` to tell releases 3.1 to
+4.2 from release 3.0, since the ``ID`` register is the same.
 
 ``TIMEOUT`` must never exceed ``DRAIN_LIMIT``, and with the default
-``TIMEOUT`` of 64 ticks of releases 3.1, 4.0 and 4.1 this orders the writes.
+``TIMEOUT`` of 64 ticks of releases 3.1 to 4.2 this orders the writes.
 To set a ``DRAIN_LIMIT`` below 64 ticks, first write a ``TIMEOUT`` no larger
 than the new ``DRAIN_LIMIT``, then write ``DRAIN_LIMIT``. A ``DRAIN_LIMIT``
 that software set before ``rst_n`` is lost in the reset: write it again after
 the drain, ``TIMEOUT`` first. Release 3.0 allowed a ``DRAIN_LIMIT`` of 52 to
-63 ticks without a ``TIMEOUT`` write, and releases 3.1, 4.0 and 4.1 do not.
+63 ticks without a ``TIMEOUT`` write, and releases 3.1 to 4.2 do not.
 
 A profile row is written in four register writes, words 0 to 3, to the same
 table and profile. Words 0 to 2 are held in the block; the write of word 3 writes
@@ -889,7 +903,8 @@ Because of the synchronizers, the ports react to the fall of a reset input a
 few cycles late. Call the first ``clk_core`` edge that samples ``rst_n`` low
 edge C. The last packet edge at which a descriptor or a result can be
 transferred is the first one at least three core cycles after edge C, 3 to 6
-core cycles after it. ``pkt_desc_ready`` is low from that edge until the end
+core cycles after it, or up to 8 when a ``div_sync`` pulse in between keeps the
+packet clock high. ``pkt_desc_ready`` is low from that edge until the end
 of the drain, and ``pkt_res_valid`` until the first result after the reset. A
 descriptor transferred there is lost with every other packet in flight and
 gets no result. The same edge is the

@@ -199,14 +199,16 @@ per tick.
        of the group under the sweep position.
    * - 2
      - Compare the age (tick count minus stamp) with ``TIMEOUT`` for waiting
-       tags and with ``DRAIN_LIMIT`` for held tags.
+       tags and with ``DRAIN_LIMIT`` for every tag. A waiting tag that is
+       drained has timed out too.
    * - 3
      - For each timed-out tag that is still waiting and not answered in the
        same cycle, clear waiting and set quarantine. Before the fourth send,
        queue the resend at once (generation and send count advance). After
-       the fourth, mark the tag for the matcher to abandon. Mark every held
-       tag whose drain limit has passed as drained, and free every drained
-       tag whose packet has completed.
+       the fourth, mark the tag for the matcher to abandon. Mark every tag
+       whose age has reached ``DRAIN_LIMIT`` as drained, and free every held
+       tag that is drained, or whose age has reached it, once its packet has
+       completed.
 
 The stamp of a send is the tick of the first sweep of its group that will see
 it, written in the cycle after the send's load cycle. That sweep comes after
@@ -217,7 +219,13 @@ tick count in between. The snapshot falls 2 to 17 cycles after the load cycle
 of the send, so a timeout is applied 16 x ``TIMEOUT`` + 4 to 16 x ``TIMEOUT``
 + 19 cycles after it outside a link reset. A drained tag stays drained until
 it is freed or sent again, however long its packet takes to complete, and
-several held tags of one group can be freed in the same step. The drain after
+several held tags of one group can be freed in the same step. The age is 8
+bits, so at a limit of 255 ticks only one sweep sees it there: the drained
+mark keeps that event when the same step sets the quarantine, or when a link
+reset masks the timeout and the tick count moves on once more. As ``TIMEOUT``
+is at most ``DRAIN_LIMIT``, a drained send is always due. A tag sent in the
+two cycles before its group's snapshot is applied is missing from the
+snapshot, so that step leaves it alone. The drain after
 ``rst_n`` is 4,096 valid core cycles.
 
 Resends queued by the sweep can come 16 at a time. They are reported on

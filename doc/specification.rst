@@ -1410,6 +1410,50 @@ The mends add about 300 um2 of cells. At high synthesis effort
 (``tools/synth_4_1.tcl``) release 4.1 has 10,089 um2 of cells and a starting
 utilization of 60.88%, within the compact outline's 59% to 61%.
 
+Release 4.2
+-----------
+
+Release 4.2 is release 4.1 with three faults of its RTL mended (run
+``release_4_2``, ``make signoff RELEASE=4.2`` against
+``signoff/kumasi_tsq_4_2.toml``, which takes release 4.0's limits). Its ports,
+pins, die, macros and defaults are those of releases 4.0 and 4.1, and every
+target of release 4.0 stands. The interface document states the behaviour
+that the mends give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+     - Reason
+   * - ``tsq_clocks``
+     - ``port_open`` follows the synchronized ``rst_n`` at every core edge
+       that is not a packet edge
+     - A ``div_sync`` pulse in reset can make a packet edge at the end of a
+       phase 2 cycle, where the copy at the ends of phases 0 and 2 came too
+       late, and the ports stayed open one packet cycle past the last edge
+       that the interface gives
+   * - ``tsq_clocks``
+     - ``phase_valid`` is also low in a cycle whose phase is not the one after
+       the last valid phase (``expect_phase``), until the logic has been in
+       reset for eight cycles (``reset_age``); the reset slots take the clock
+       phase (``step``)
+     - The same pulse, or one just before ``rst_n`` was seen, skipped or
+       repeated a phase under logic that still ran, and a slot could land in
+       the wrong phase
+   * - ``tsq_tag_alloc``
+     - Every tag is marked drained when the age of its last send reaches
+       ``DRAIN_LIMIT``, held or not; a drained waiting tag times out; a tag
+       sent in the two cycles before its sweep step is applied is left out of
+       that step (``fresh``)
+     - At a limit of 255 ticks only one sweep sees the 8-bit age there, so a
+       quarantine set in that step, or a timeout masked by a link reset, lost
+       its event to the wrap and came 256 ticks late
+
+The mends add about 18 um2 of cells (run ``try42a``: 10,106.9 um2 at high
+synthesis effort, a starting utilization of 60.92%, within the compact
+outline's 59% to 61%).
+
 Known risks
 -----------
 
