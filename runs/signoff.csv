@@ -156,3 +156,29 @@ kumasi_tsq_4_1,setup_slack_ns,0.089053
 kumasi_tsq_4_1,synth_cells,71771
 kumasi_tsq_4_1,timed_endpoints,65088
 kumasi_tsq_4_1,wire_length_um,870150
+kumasi_tsq_4_2,bench_held_tag_reuse_cycles,2584
+kumasi_tsq_4_2,bench_idle_end_ns,41800
+kumasi_tsq_4_2,bench_idle_start_ns,41000
+kumasi_tsq_4_2,bench_packets_per_kcycle,1000
+kumasi_tsq_4_2,bench_resend_cycles,1048
+kumasi_tsq_4_2,bench_rob_cover_backlog,511
+kumasi_tsq_4_2,bench_rob_cover_head_cycles,2044
+kumasi_tsq_4_2,bench_rob_cover_ready_low,0
+kumasi_tsq_4_2,bench_rob_cover_resend_cycles,1048
+kumasi_tsq_4_2,bench_spread_packets_per_kcycle,1000
+kumasi_tsq_4_2,bench_sustained_end_ns,39920
+kumasi_tsq_4_2,bench_sustained_start_ns,23920
+kumasi_tsq_4_2,bench_turnaround_cycles,8
+kumasi_tsq_4_2,cell_area_um2,12156.2
+kumasi_tsq_4_2,core_area_um2,44789.8
+kumasi_tsq_4_2,die_area_um2,46674.7
+kumasi_tsq_4_2,excepted_endpoints,370
+kumasi_tsq_4_2,exceptions,12
+kumasi_tsq_4_2,hold_slack_ns,0.000944
+kumasi_tsq_4_2,max_delays_ns,1
+kumasi_tsq_4_2,period_ns,1
+kumasi_tsq_4_2,power_mw,83.9449
+kumasi_tsq_4_2,setup_slack_ns,0.097582
+kumasi_tsq_4_2,synth_cells,72110
+kumasi_tsq_4_2,timed_endpoints,65196
+kumasi_tsq_4_2,wire_length_um,872169
