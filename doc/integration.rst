@@ -1057,3 +1057,40 @@ What changes for you
    * - Simulation with assertions, ``rst_link_n`` released just after ``rst_n``
      - the reset assertion failed
      - passes
+
+
+Release 4.2
+-----------
+
+Release 4.2 (run ``release_4_2``) is release 4.1 with three RTL faults
+mended. Its ports, pins, pin order, die, macros, defaults and port constraints
+are those of releases 4.0 and 4.1, so it drops into the same slot. Its cells
+and wires are new, so take the whole set of run ``release_4_2`` (``make
+handoff RUN=release_4_2 RELEASE=4.2``, also written by ``make signoff
+RELEASE=4.2``), and make test patterns for scan capture again from its
+netlist.
+
+What changes for you
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 4.1
+     - Release 4.2
+   * - ``div_sync`` pulse in the cycles after ``rst_n`` is sampled low
+     - could keep the packet ports open, and a request word launched, one
+       packet cycle past the last edge that the interface gives, and failed
+       a slot assertion in simulation
+     - the ports close at the first packet edge at least three core cycles
+       after the edge that samples ``rst_n`` low, up to 8 core cycles after it
+       when the pulse keeps the packet clock high
+   * - ``TIMEOUT`` and ``DRAIN_LIMIT`` at 255, a fourth send that is the first
+       of its search to time out
+     - its tag returned to the free list 256 ticks late
+     - its tag returns at the first sweep after the search completes
+   * - ``TIMEOUT`` at 255, a link reset over the sweep at which a send's age
+       reaches 255
+     - the timeout came 256 ticks late
+     - the send times out at the first sweep after the reset

@@ -908,7 +908,10 @@ packet clock high. ``pkt_desc_ready`` is low from that edge until the end
 of the drain, and ``pkt_res_valid`` until the first result after the reset. A
 descriptor transferred there is lost with every other packet in flight and
 gets no result. The same edge is the
-last ``clk_link_out`` edge that can launch a request word.
+last ``clk_link_out`` edge that can launch a request word. When a
+``div_sync`` pulse makes a ``clk_link_out`` edge while the logic holds (see
+`Clocks and phase`_), the word launched at the edge before can be launched
+again there. Its answers fall in the drain and are dropped.
 
 After ``rst_link_n`` falls, a request word can still be launched at the first
 and second ``clk_link_out`` edges, and ``lnk_tx_valid`` is low from the third.

@@ -1,7 +1,8 @@
 Kumasi-TSQ releases
 ===================
 
-Each release is named by the commit that builds it. Release 4.1 is release
+Each release is named by the commit that builds it. Release 4.2 is release
+4.1 with three RTL faults mended. Release 4.1 is release
 4.0 with five RTL faults mended. Release 4.0 is the
 compact outline at lower power, with a clock gate for each macro and for each
 group of 16 tags. Release 3.1 is the
@@ -10,6 +11,99 @@ the times in ns, made by a metal-only change of release 3.0. Release 3.0 is
 the 1 GHz grade in the compact outline. Release 2.0 is the first release of
 the 1 GHz grade. Release 1.1 is the current release of the 800 MHz grade, and
 releases 1.0 to 3.0 can still be built from the same checkout.
+
+Release 4.2
+-----------
+
+Release 4.2 (run ``release_4_2``) is release 4.1 with three faults of its RTL
+mended, each against the interface document. The RTL change is the patch
+``mends/1_rtl.patch`` on a copy of release 4.1's sources, the bench cases are
+``mends/2_bench.patch``, and the layout is new, in the floorplan and with the
+layout and synthesis settings of release 4.1. The sign-off configuration
+``signoff/kumasi_tsq_4_2.toml`` takes release 4.0's limits and holds the
+ports, pins, pin order and die to release 4.0's DEF, which release 4.1 keeps
+too. Build it with ``make signoff RELEASE=4.2``. The runs are recorded in
+``runs/mends.rst``. No ECO or metal-only change was made, so the release
+leaves no patch script behind.
+
+The mends:
+
+* ``port_open``, which closes the packet ports, follows the synchronized
+  ``rst_n`` at every core edge that is not a packet edge, where release 4.1
+  took it at the ends of phases 0 and 2 only. It is then low before any
+  packet edge that a ``div_sync`` pulse can bring, so the ports close at the
+  first packet edge at least three core cycles after the edge that samples
+  ``rst_n`` low, whenever the pulse comes.
+* The logic holds, as in a held cycle, in any cycle whose phase is not the
+  one after its last valid phase, until it has been in reset for eight cycles.
+  A pulse in reset that comes before the logic has entered reset moves the
+  clocks as the phase rule states, but no unit runs a phase out of order.
+* Every tag is marked drained when the age of its last send reaches
+  ``DRAIN_LIMIT``, held or not, and a drained send that is still waiting times
+  out. At 255 ticks the one sweep that sees the 8-bit age there no longer
+  loses its event to the wrap, whether the same step sets the quarantine or a
+  link reset masks the timeout. A tag sent in the two cycles before its
+  group's sweep step is applied is left out of that step.
+
+What came with it:
+
+* The bench adds three cases, each failing on release 4.1:
+  ``reset_sync_pulse``, ``fourth_timeout`` and ``link_reset_timeout``
+  (``tb/README.rst``, section Release 4.2 cases).
+* The interface document times the ``div_sync`` pulse against the reset
+  synchronizer and gives the last packet edge for a pulse that keeps the
+  packet clock high, up to 8 core cycles after the edge that samples
+  ``rst_n`` low.
+* CI takes release 4.2 through placement, early sign-off and equivalence in
+  place of release 4.1, and runs release 4.2's sign-off groups and bench
+  checks beside those of the other releases.
+
+Verdict of release 4.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 4.2's sources, layout and recipe are those of commit 5141ba1. Clean
+clones beside the lock folder, each with an empty build folder and ``HOME``,
+ran:
+
+* At commit 74f614f (before the bench cases),
+  ``make signoff RELEASE=4.2 SIGNOFF_FLAGS=--record``, uninterrupted in 81
+  minutes: release 4.0 rebuilt (DEF cd438910, held to its hash), run
+  ``release_4_2`` laid out (DEF 219a7414), ``SIGNOFF PASS kumasi_tsq_4_2: 30
+  passed`` (record written, not compared) and ``signoff: PASS``.
+* At commit c97605b (the first version of the cases), ``make signoff
+  RELEASE=4.2``, uninterrupted in 89 minutes beside CI: the same DEFs,
+  ``SIGNOFF PASS kumasi_tsq_4_2: 31 passed`` with record 28 of 28, and
+  ``signoff: PASS``.
+* At commit 5141ba1, ``make signoff RELEASE=4.2``, uninterrupted in 66
+  minutes: the same DEFs, ``SIGNOFF PASS kumasi_tsq_4_2: 31 passed`` (not
+  applicable: antenna, rebuilt, levels), with the lock, frozen (4 of 4),
+  faults (4 of 4), goals (8 of 8) and record (28 of 28 figures) checks, and
+  ``signoff: PASS`` for the clock and hold reports, floorplan check, own
+  checks, bench checks with the read, tag and port reset watches, exception
+  list, port timing and its comparison with sign-off, and the hand-off set
+  with its check.
+
+``.ci/run`` passed 34 of 34 steps on a clean clone of commit 5141ba1. The
+whole sign-off of releases 1.0 to 4.1 was not run again; their sources and
+layout settings are unchanged, and release 4.0's DEF was rebuilt byte for
+byte in every clone.
+
+Known limitations of release 4.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The worst hold path at FF has +0.9 ps at sign-off (write data into the
+  ``u_retained0`` macro, whose timing view is typical only), against +5.9 ps
+  in release 4.1. It meets the limit, with the 10 ps of clock uncertainty.
+* A request word launched in the last cycles before the ports close can be
+  launched again at the next ``clk_link_out`` edge, when a pulse in reset
+  makes a link edge while the logic holds. Both answers fall in the drain and
+  are dropped. This follows from reading the design and was not counted in
+  simulation.
+* A pulse registered in the first two cycles after the edge that samples
+  ``rst_n`` low is taken as out of phase, and the packet clock can differ
+  from the phase rule's for those two cycles (interface document, section
+  Clocks and phase). The bench's cases leave such pulses out.
+* The limitations of release 4.1 other than its three faults stand.
 
 Release 4.1
 -----------
@@ -92,6 +186,23 @@ byte in both clones.
 Known limitations of release 4.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+* Three RTL faults, mended in release 4.2 (section Release 4.2), are in this
+  release. A ``div_sync`` pulse in the few core cycles after ``rst_n`` is
+  sampled low, before the logic has entered reset, moves the phase under
+  logic that still runs: with the pulse in a phase 2 cycle two cycles after
+  the edge that samples ``rst_n`` low, the reorder-buffer slot assertion
+  fails, and without assertions ``pkt_desc_ready`` and ``pkt_res_valid`` stay
+  high and a request word is launched one packet cycle after the last edge
+  that the interface gives. With ``TIMEOUT`` and ``DRAIN_LIMIT`` at 255 ticks,
+  a tag whose fourth send is its first to time out is held 256 ticks past its
+  limit, and a link reset over the one sweep that sees a send's age at 255
+  delays its timeout by 256 ticks. No result is lost or corrupted by them.
+* By reading only, not in simulation: with ``TIMEOUT`` equal to
+  ``DRAIN_LIMIT``, a resend of a held tag made in the two cycles before its
+  group's sweep step is applied can be marked drained from the previous send's
+  age, so the tag returns to the free list before ``DRAIN_LIMIT`` ticks from
+  that resend. The generation still tells a late answer from the tag's next
+  use. Release 4.2 leaves such a tag out of that sweep step.
 * A send or held tag whose time runs out during a link reset, or in the tick
   after it, can time out or return up to one tick earlier, counted in time out
   of reset, because the tick count stops and restarts one tick late.

@@ -49,3 +49,5 @@ release_4_0,2026-12-21,gds,63.5,0.0,12.1,0,0,11809.0,release 4.0: working-tree s
 fix_t1,2026-12-22,gds,39.1,0.0,12.1,0,0,12586,release 4.1 first layout in a clone of 0bf9120: per-tag send flags stamped by the sweep; recording sign-off SIGNOFF PASS kumasi_tsq_4_1 30 passed; 84.49 mW; setup +58.6 ps hold +5.9 ps at sign-off; floorplan check failed starting utilization 61.57% and clock report failed core insertion 350.7 ps
 fix_t2,2026-12-22,gds,33.6,0.0,12.1,0,0,,release 4.1 with port_open taken at the ends of phases 0 and 2; medium synthesis effort; not signed off as its starting utilization was fix_t1's; area not kept as the folder was rebuilt as release_4_1
 release_4_1,2026-12-23,gds,91.8,0.0,12.2,0,0,12174,release 4.1: lagged tick count instead of per-tag send flags and high synthesis effort; starting utilization 60.88%; DEF 6931cc90; clean-clone recording sign-off SIGNOFF PASS kumasi_tsq_4_1 30 passed; 83.82 mW; setup +89.1 ps hold +5.9 ps at sign-off; 1953 hold cells; core insertion 343.9 ps
+try42a,2026-12-23,gds,83.2,0.0,12.1,0,0,12156,release 4.2 trial in the working tree: the three mends of release 4.1's faults; 72110 synthesized cells 10106.9 um2; floorplan utilization 60.92%; core insertion 333.6 ps; slack electrical power and frozen groups passed; DEF 219a7414 as release_4_2
+release_4_2,2026-12-23,gds,83.2,0.0,12.1,0,0,12156,release 4.2: DEF 219a7414; clean-clone recording sign-off SIGNOFF PASS kumasi_tsq_4_2 30 passed; 83.94 mW; setup +97.6 ps hold +0.9 ps at sign-off (write data into u_retained0); 1079 hold cells; core insertion 333.6 ps
