@@ -262,9 +262,13 @@ builds the packet clock in the same way.
   pulse. Before the first such pulse the divided clocks are undefined. The
   block sees ``rst_n`` through a synchronizer (see `Resets`_), so time the
   pulse for ``S`` to come two or more core cycles after the first core edge
-  that samples ``rst_n`` low. An ``S`` in either of the two cycles before that
-  counts as out of phase, as below, and the phase follows the rule from the
-  third core cycle after that edge.
+  that samples ``rst_n`` low; an ``S`` from then on follows this rule. An ``S``
+  in either of the two cycles before that is taken by the rule outside reset,
+  below, with one exception: after an ``S`` in a phase 2 cycle that starts one
+  core cycle after that edge, the next five core cycles have phases 2, 1, 2, 3
+  and 0, not 2, 2, 2, 3 and 0, so the packet clock rises at the start of that
+  phase 1 cycle and is high in it alone, and the link clock is low in it and
+  rises again at the start of the phase 2 that follows.
 * Outside reset, ``S`` in a cycle of phase 3 (in phase) changes nothing.
 * Outside reset, ``S`` in a cycle of phase *p* = 0, 1 or 2 (out of phase)
   repeats phase *p* for *p* + 1 further core cycles, after which the count

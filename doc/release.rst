@@ -99,10 +99,14 @@ Known limitations of release 4.2
   makes a link edge while the logic holds. Both answers fall in the drain and
   are dropped. This follows from reading the design and was not counted in
   simulation.
-* A pulse registered in the first two cycles after the edge that samples
-  ``rst_n`` low is taken as out of phase, and the packet clock can differ
-  from the phase rule's for those two cycles (interface document, section
-  Clocks and phase). The bench's cases leave such pulses out.
+* A pulse whose ``S`` comes in the core cycle that starts at the edge that
+  samples ``rst_n`` low, or in the next one, is taken by the phase rule
+  outside reset, except one in a phase 2 cycle that is the next one: the
+  phase then steps back to 1 for one cycle, and the packet clock and
+  ``clk_link_out`` each rise once more than that rule gives (interface
+  document, section Clocks and phase). The logic holds through those cycles,
+  and the packet ports close at the packet edge that the interface document's
+  section Resets gives. The bench's cases leave such pulses out.
 * The limitations of release 4.1 other than its three faults stand.
 
 Release 4.1
